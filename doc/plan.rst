@@ -1,0 +1,312 @@
+PASTORALE-TRS resampler specification
+=====================================
+
+The resampler is the receive timing resampler of a 100G coherent DSP. It takes
+the four 8-bit tributaries of the ADC interface (XI, XQ, YI, YQ), 32 samples of
+each per core clock, and resamples them to 1.5 samples per symbol for DP-QPSK
+at 21.6 to 28.8 GBd. A phase accumulator places the output phases of each input
+word. Each output phase runs in its own lane, which interpolates every
+tributary with a cubic Lagrange Farrow filter. A rotator writes the variable
+number of results at the write pointer of a banked elastic FIFO, and the FIFO
+sends words of 32 samples to the equalizer. Configuration and status use
+AHB-Lite on the fabric clock.
+
+The ports, registers and the outcome of every collision are given in the
+interface specification (doc/interface.rst). This document gives the
+function, the sizes, the pipeline, the floorplan and the clocking. The
+reference model in ``model/`` implements every rule below bit for bit.
+
+Sizes
+-----
+
+The package parameter ``LANES_PER_TILE`` (L) sets every width. It is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - At L = 4
+   * - Tiles
+     - 8
+     - 8
+   * - Samples per clock, lanes, FIFO banks (S)
+     - 8 L
+     - 32
+   * - Output word
+     - 40 S bits
+     - 1,280 bits
+   * - FIFO rows
+     - 32
+     - 32
+   * - FIFO capacity
+     - 32 S samples
+     - 1,024 samples
+   * - Tile window (W)
+     - ceil((L - 1) s_max) + 4
+     - 9 samples
+   * - Lane offset in the window
+     - 0 to W - 4
+     - 0 to 5
+   * - Top symbol rate
+     - 28.8 L / 4 GBd
+     - 28.8 GBd
+
+Here s_max = 4/3 + 32767 x 2^-24 is the largest step. The window starts
+that feeder t must offer are i = L t to min(S - 1, ceil((L t + 1) s_max) - 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - W
+     - Starts for tiles 0 to 7
+   * - 2
+     - 6
+     - 2, 3, 3, 4, 5, 5, 4, 2
+   * - 3
+     - 7
+     - 2, 3, 4, 5, 6, 7, 6, 3
+   * - 4
+     - 9
+     - 2, 3, 5, 6, 7, 9, 8, 4
+   * - 5
+     - 10
+     - 2, 4, 5, 7, 9, 10, 10, 5
+
+The model prints this table (``python3 model/trs_model.py --starts``).
+
+Number formats
+--------------
+
+An input sample is 8-bit two's complement. An output sample is 10-bit two's
+complement with an LSB of one quarter of the input LSB. A sample of the
+internal word is 32 bits, {YQ, YI, XQ, XI}, with XI in bits 7 to 0. An output
+sample is 40 bits, {YQ, YI, XQ, XI}, with XI in bits 9 to 0.
+
+Phase accumulator
+-----------------
+
+Steps and phases are fixed-point numbers in units of 2^-24 input samples.
+
+1. The nominal step is 2^24 + f, where f is the STEP register (at most
+   0x555555).
+2. The step of an accepted word w is s_w = max(2^24, 2^24 + f + c), where c is
+   the ``timing_correction`` (signed 16 bits) that arrived with the previous
+   accepted word. For the first word accepted after a core reset or after the
+   block is enabled, c = 0. The value of f is the one that the core holds in
+   the cycle after the previous accepted word arrived (for the first word, in
+   the cycle in which it arrives).
+3. The phase phi (25 bits, 0 <= phi < s) starts at 0 after a core reset. The
+   positions of word w are p_k = phi + k s_w for k = 0 to S. They are 30-bit
+   unsigned numbers.
+4. Lane k (0 to S - 1) is valid when p_k < S x 2^24. The valid lanes are
+   always 0 to n - 1, with n from 23 to S at L = 4.
+5. The next phase is phi' = p_n - S x 2^24.
+6. Lane k takes the integer position i_k = bits 28 to 24 of p_k (at L = 4)
+   and the interval mu_k = bits 23 to 18 of p_k (6 bits, truncated).
+
+Only accepted words advance the phase, the step and the sample history. A word
+is accepted when adc_valid is high, the core is out of reset, the first
+register load after reset has completed, and CONTROL.enable is set.
+
+Windows
+-------
+
+Lane k of word w interpolates between x[i_k] and x[i_k + 1] from the taps
+x[i_k - 1], x[i_k], x[i_k + 1] and x[i_k + 2]. The sample index e runs over
+the extended word: e = -1 is sample S - 1 of the previous accepted word, e = 0
+to S - 1 are the samples of w, and e = S and S + 1 are samples 0 and 1 of the
+next accepted word. Word w is therefore processed when the next accepted word
+arrives. After reset, the previous word's sample is 0.
+
+Tile t serves lanes L t to L t + L - 1. Its window is the W samples
+x[b], ..., x[b + W - 1] with b = i_{Lt} - 1. Samples past e = S + 1 read as 0;
+they reach only invalid lanes. Lane j of the tile takes its taps at offset
+o_j = i_{Lt+j} - i_{Lt} in the window, that is window samples o_j to o_j + 3.
+
+Farrow interpolator
+-------------------
+
+Each tributary of each lane computes, with a, b, c, d the taps x[i - 1], x[i],
+x[i + 1], x[i + 2] as signed integers and m the 6-bit interval:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value (exact integer arithmetic, floor division)
+     - Width
+   * - Third difference
+     - d3 = (d - a) + 3 (b - c)
+     - 11 bits
+   * - Sub-filter c3
+     - c3 = floor(d3 x 2731 / 64)
+     - 17 bits
+   * - Sub-filter c2
+     - c2 = (a + c - 2 b) x 128
+     - 18 bits
+   * - Sub-filter c1
+     - c1 = (c - a) x 128 - c3
+     - 18 bits
+   * - Sub-filter c0
+     - c0 = b x 256
+     - 16 bits
+   * - Horner step 1
+     - h2 = c2 + floor(c3 x m / 64)
+     - 18 bits
+   * - Horner step 2
+     - h1 = c1 + floor(h2 x m / 64)
+     - 19 bits
+   * - Horner step 3
+     - h0 = c0 + floor(h1 x m / 64)
+     - 20 bits
+   * - Round half up
+     - r = floor((h0 + 32) / 64)
+     - 15 bits
+   * - Saturate
+     - y = min(511, max(-512, r))
+     - 10 bits
+
+The sub-filters c0 to c3 carry 8 fractional bits. They are the Lagrange
+coefficients c1 = x1 - x0/2 - x-1/3 - x2/6, c2 = (x-1 + x1)/2 - x0 and
+c3 = (x2 - x-1)/6 + (x0 - x1)/2, with 1/6 taken as 2731/16384. Every floor of
+a negative number rounds toward minus infinity (an arithmetic right shift of
+the exact product). The widths hold every value that 8-bit taps can give, so
+the result does not depend on them. The error against exact cubic Lagrange
+interpolation is below 0.05 input LSB before rounding.
+
+Compaction and FIFO
+-------------------
+
+The FIFO holds 32 rows of S samples in S banks. Bank b holds lane position b
+of every row. The write pointer is a row (0 to 31), a lane (0 to S - 1) and a
+wrap bit. The read pointer is a row and a wrap bit.
+
+1. Results of word w are taken in lane order. If n does not exceed the free
+   space, 32 S minus the samples written and not yet read (counted before any
+   read in the same cycle), lane j is written to bank (lane + j) mod S, at the
+   pointer's row if lane + j < S and at the next row otherwise. The pointer
+   then advances by n.
+2. Otherwise the word is dropped whole: no sample of it is written, the
+   sticky overflow flag is set, the overflow count increments (it saturates
+   at 0xFFFF), and eq_overflow is high for one cycle.
+3. A row is complete when the write pointer has passed it. Complete rows are
+   sent in order, sample j of the word from bank j, as eq_data. A word on
+   eq_data is held until eq_ready is high at a rising edge of core_clk.
+
+Each bank is one fakeregfile_32x46 macro (32 words of 46 bits, one write and
+one read port) behind the wrapper ``fifo_bank_ram``. Bits 39 to 0 of a word
+hold a sample, and bits 45 to 40 are written as 0 with their write mask off.
+The project's simulation model of the macro behaves as follows, and every RTL
+and netlist simulation uses it:
+
+- At a rising edge of wclk with wen_in high, the bits of word waddr_in whose
+  wmask_in bit is 1 take wdata_in. The other bits keep their value.
+- At a rising edge of rclk with ren_in high, rdata_out takes word raddr_in as
+  it was before any write at the same edge. With ren_in low it holds.
+
+Pipeline
+--------
+
+Each cycle ends with the rising edge of core_clk that captures its stage. The
+count starts at the edge (E0) that samples word w at the ADC ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - ADC port registers take w and its correction
+   * - E1
+     - phase loop registers phi and the positions of w, history takes w,
+       step multiples for w + 1
+   * - E2
+     - window multiplexer into the feeder registers (needs w + 1 in the port
+       registers, so one edge later for each cycle that w + 1 is late)
+   * - E3
+     - tile: tap select
+   * - E4
+     - tile: sub-filters
+   * - E5 to E7
+     - tile: Horner steps 1 to 3
+   * - E8
+     - tile: round and saturate (tile output register); FIFO write decision
+   * - E9, E10
+     - rotator stages
+   * - E11
+     - bank write
+   * - E12
+     - bank read of a complete row
+   * - E13
+     - read data register
+   * - E14
+     - output register: eq_valid high with the row
+   * - E15
+     - the equalizer takes the row
+
+With consecutive accepted words and eq_ready high, the first word that holds
+samples of w is taken at E15, or at E16 when only the samples of w + 1 complete
+that row. The bench figure latency_cycles counts these edges (limit 22).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Uncertainty setup, hold
+   * - core_clk
+     - core_clk
+     - 740.7 ps
+     - 10 ns
+     - 22 ps, 8 ps
+   * - ahb_hclk
+     - ahb_hclk
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 8 ps
+
+The two clocks are asynchronous. The modes are func (scan_en = 0,
+test_mode = 0) and shift (scan_en = 1, test_mode = 1).
+
+core_rst_n is asynchronous at its pin in both directions. It enters a
+two-flop synchronizer on core_clk, and every core register, clock-gate enable
+and output gate uses the synchronizer's output, so that no core output changes
+except at a core_clk edge. ahb_hresetn is synchronous to ahb_hclk, as AHB
+requires, and the fabric domain uses it directly. Each reset also reaches the
+other domain through a two-flop synchronizer, and each half of each
+handshake is held in reset while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - core_rst_n
+     - 16 core_clk cycles and 4 ahb_hclk cycles
+     - synchronizer (2 to 3 cycles), one reset edge for every gated register,
+       and the core reset's copy in the fabric domain (2 to 3 ahb_hclk cycles)
+   * - ahb_hresetn
+     - 4 ahb_hclk cycles and 8 core_clk cycles
+     - the fabric reset's copy in the core domain (2 to 3 core cycles) clears
+       the core half of both handshakes, and the cleared acknowledge returns
+       (2 to 3 ahb_hclk cycles)
+
+Registers that control the datapath (valids, pointers, phase, counters) are
+reset synchronously. Datapath registers have no reset. The synchronized reset
+is ORed into every clock-gate enable, so gated registers see edges during
+reset.
+
+Test
+----
+
+Every flop except the reset and handshake synchronizers is a scan flop. The
+chains are stitched by location inside each level and each clock domain.
+Every clock gate takes test_mode on its test-enable pin.
