@@ -140,8 +140,8 @@ read as 0 and ignore writes. HRESP is always OKAY.
      - STEP
      - RW
      - 0x00000000
-     - bits 23 to 0 f, the nominal step is 1 + f x 2^-24; writes above
-       0x555555 store 0x555555
+     - bits 23 to 0 f, the nominal step is 1 + f x 2^-24; bits 31 to 24 of
+       a write are ignored, and a value above 0x555555 stores 0x555555
    * - 0x00C
      - STATUS
      - RO
@@ -191,8 +191,9 @@ partial FIFO row and the complete rows are kept, and complete rows still go
 out to the equalizer. A word offered on eq_data stays valid until it is
 taken. When enable is set again, the first accepted word takes the step from
 STEP with a correction of 0, and completes the waiting word's window. The
-output stream is then the same as if the words accepted while disabled had
-never been offered.
+output stream is then the same as if the words offered while disabled had
+never been offered, except that the first word after the enable uses a
+correction of 0.
 
 Resets
 ------

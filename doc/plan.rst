@@ -97,7 +97,8 @@ Steps and phases are fixed-point numbers in units of 2^-24 input samples.
    block is enabled, c = 0. The value of f is the one that the core holds in
    the cycle after the previous accepted word arrived (for the first word, in
    the cycle in which it arrives).
-3. The phase phi (25 bits, 0 <= phi < s) starts at 0 after a core reset. The
+3. The phase phi (25 bits, below the previous word's step) starts at 0 after
+   a core reset. The
    positions of word w are p_k = phi + k s_w for k = 0 to S. They are 30-bit
    unsigned numbers.
 4. Lane k (0 to S - 1) is valid when p_k < S x 2^24. The valid lanes are
@@ -118,12 +119,15 @@ x[i_k - 1], x[i_k], x[i_k + 1] and x[i_k + 2]. The sample index e runs over
 the extended word: e = -1 is sample S - 1 of the previous accepted word, e = 0
 to S - 1 are the samples of w, and e = S and S + 1 are samples 0 and 1 of the
 next accepted word. Word w is therefore processed when the next accepted word
-arrives. After reset, the previous word's sample is 0.
+arrives. After a core reset, the previous word's sample is 0, so its register
+is reset (a four-state simulation would otherwise carry X into lane 0, whose
+weight on it is 0).
 
 Tile t serves lanes L t to L t + L - 1. Its window is the W samples
 x[b], ..., x[b + W - 1] with b = i_{Lt} - 1. Samples past e = S + 1 read as 0;
 they reach only invalid lanes. Lane j of the tile takes its taps at offset
 o_j = i_{Lt+j} - i_{Lt} in the window, that is window samples o_j to o_j + 3.
+A tile with no valid lane takes no window, and its feeder register holds.
 
 Farrow interpolator
 -------------------
