@@ -172,8 +172,14 @@ while the handshake is idle.
   core reset, the core ignores adc_valid and holds eq_valid low. The first
   load completes at most 24 core_clk cycles after core_rst_n rises, at the
   nominal clock periods.
-- The core takes a new STEP value between two accepted words. Each word's
-  step is computed wholly from the old value or wholly from the new one.
+- The core takes a new STEP or CONTROL value between two accepted words, at
+  most 24 core_clk cycles after the write completes at the nominal clock
+  periods. Each word's step is computed wholly from the old value or wholly
+  from the new one. A load that leaves CONTROL.enable at 1 is not a new
+  enable.
+- After a fabric reset alone, the core loads the reset values at most 24
+  core_clk cycles after ahb_hresetn rises. STATUS.ready reads 0 from the
+  reset until that load has been acknowledged.
 - clear_overflow clears the flag and the count when the core loads that
   transfer. A word dropped in the same cycle is counted after the clear.
 

@@ -198,6 +198,10 @@ wrap bit. The read pointer is a row and a wrap bit.
 3. A row is complete when the write pointer has passed it. Complete rows are
    sent in order, sample j of the word from bank j, as eq_data. A word on
    eq_data is held until eq_ready is high at a rising edge of core_clk.
+4. A row counts as read when it leaves the banks. The three stages behind
+   them (the banks' read register, the read data register and the output
+   register) hold three more rows, so with eq_ready low the block holds 35
+   rows before the first word is dropped.
 
 Each bank is one fakeregfile_32x46 macro (32 words of 46 bits, one write and
 one read port) behind the wrapper ``fifo_bank_ram``. Bits 39 to 0 of a word
