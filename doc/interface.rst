@@ -231,8 +231,10 @@ Ports and reset
 ---------------
 
 While core_rst_n is low (after its two or three synchronizer edges), adc_valid
-is ignored and eq_valid and eq_overflow are low. While ahb_hresetn is low,
-HREADYOUT is high and transfers are ignored. The first AHB transfer after
+is ignored and eq_valid and eq_overflow are low. From the first ahb_hclk edge
+that samples ahb_hresetn low, HREADYOUT is high and transfers are ignored.
+HREADYOUT comes from registers only, because the AHB budgets of 1.25 ns at
+the input and at the output leave no time for a path from pin to pin. The first AHB transfer after
 ahb_hresetn rises is taken. The first ADC word that the core takes after a
 core reset is the first one with adc_valid high after STATUS.ready rises in
 the core domain.

@@ -1,0 +1,46 @@
+// Handshake receiver
+
+module handshake_receiver #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             request,
+  input  logic [WIDTH-1:0] held_data,
+  output logic             acknowledge,
+  output logic             capture,
+  output logic [WIDTH-1:0] data
+);
+
+  logic request_sync;
+
+  // Synchronize the request
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_request_sync (
+    .clk  (clk),
+    .reset(1'b0),
+    .d    (request),
+    .q    (request_sync)
+  );
+
+  // Capture once per request
+  assign capture = request_sync && !acknowledge && !reset;
+
+  // Follow the request with the acknowledge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  // Take the sender's held data
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      data <= held_data;
+    end
+  end
+
+endmodule
