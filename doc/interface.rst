@@ -2,8 +2,8 @@ PASTORALE-TRS interface
 =======================
 
 This document gives what you see at the resampler's ports and registers. The
-function behind them is in the specification (doc/plan.rst). Widths are given
-at LANES_PER_TILE = 4 (S = 32 samples per clock).
+function behind them is in the specification (the PASTORALE-TRS resampler specification). Widths are given
+at LANES_PER_TILE = 5 (S = 40 samples per clock).
 
 Ports of ``resampler``
 ----------------------
@@ -28,7 +28,7 @@ Ports of ``resampler``
      - core reset, active low
    * - adc_xi, adc_xq, adc_yi, adc_yq
      - in
-     - 256 each
+     - 320 each
      - core_clk
      - sample s in bits 8 s + 7 to 8 s, two's complement
    * - adc_valid
@@ -44,7 +44,7 @@ Ports of ``resampler``
        valid word
    * - eq_data
      - out
-     - 1,280
+     - 1,600
      - core_clk
      - sample j in bits 40 j + 39 to 40 j, as {YQ, YI, XQ, XI}, 10 bits each
    * - eq_valid

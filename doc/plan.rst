@@ -2,55 +2,59 @@ PASTORALE-TRS resampler specification
 =====================================
 
 The resampler is the receive timing resampler of a 100G coherent DSP. It takes
-the four 8-bit tributaries of the ADC interface (XI, XQ, YI, YQ), 32 samples of
+the four 8-bit tributaries of the ADC interface (XI, XQ, YI, YQ), 40 samples of
 each per core clock, and resamples them to 1.5 samples per symbol for DP-QPSK
-at 21.6 to 28.8 GBd. A phase accumulator places the output phases of each input
+at 27 to 36 GBd. A phase accumulator places the output phases of each input
 word. Each output phase runs in its own lane, which interpolates every
 tributary with a cubic Lagrange Farrow filter. A rotator writes the variable
 number of results at the write pointer of a banked elastic FIFO, and the FIFO
-sends words of 32 samples to the equalizer. Configuration and status use
+sends words of 40 samples to the equalizer. Configuration and status use
 AHB-Lite on the fabric clock.
 
 The ports, registers and the outcome of every collision are given in the
-interface specification (doc/interface.rst). This document gives the
+interface specification (the PASTORALE-TRS interface document). This document gives the
 function, the sizes, the pipeline, the floorplan and the clocking. The
 reference model in ``model/`` implements every rule below bit for bit.
 
 Sizes
 -----
 
-The package parameter ``LANES_PER_TILE`` (L) sets every width. It is 4.
+The package parameter ``LANES_PER_TILE`` (L) sets every width. It is 5, the
+value whose tile came nearest the planned 35,000 cells at the first synthesis
+(the sizing record in ``runs/``). The plan's figures at L = 4 (32 samples, 32
+banks, 28.8 GBd) scale as the table shows, and the partial load of 24 of 32
+lanes becomes 30 of 40 lanes at the same largest step of 4/3.
 
 .. list-table::
    :header-rows: 1
 
    * - Name
      - Value
-     - At L = 4
+     - At L = 5
    * - Tiles
      - 8
      - 8
    * - Samples per clock, lanes, FIFO banks (S)
      - 8 L
-     - 32
+     - 40
    * - Output word
      - 40 S bits
-     - 1,280 bits
+     - 1,600 bits
    * - FIFO rows
      - 32
      - 32
    * - FIFO capacity
      - 32 S samples
-     - 1,024 samples
+     - 1,280 samples
    * - Tile window (W)
      - ceil((L - 1) s_max) + 4
-     - 9 samples
+     - 10 samples
    * - Lane offset in the window
      - 0 to W - 4
-     - 0 to 5
+     - 0 to 6
    * - Top symbol rate
      - 28.8 L / 4 GBd
-     - 28.8 GBd
+     - 36 GBd
 
 Here s_max = 4/3 + 32767 x 2^-24 is the largest step. The window starts
 that feeder t must offer are i = L t to min(S - 1, ceil((L t + 1) s_max) - 1):
@@ -102,9 +106,10 @@ Steps and phases are fixed-point numbers in units of 2^-24 input samples.
    positions of word w are p_k = phi + k s_w for k = 0 to S. They are 30-bit
    unsigned numbers.
 4. Lane k (0 to S - 1) is valid when p_k < S x 2^24. The valid lanes are
-   always 0 to n - 1, with n from 23 to S at L = 4.
+   always 0 to n - 1, with n from floor(S x 2^24 / s_max) to S (29 to 40 at
+   L = 5, 23 to 32 at L = 4).
 5. The next phase is phi' = p_n - S x 2^24.
-6. Lane k takes the integer position i_k = bits 28 to 24 of p_k (at L = 4)
+6. Lane k takes the integer position i_k = the integer part of p_k (bits 29 to 24)
    and the interval mu_k = bits 23 to 18 of p_k (6 bits, truncated).
 
 Only accepted words advance the phase, the step and the sample history. A word

@@ -2,7 +2,9 @@
 # Timing resampler reference model
 
 import argparse
+import os
 import random
+import re
 import sys
 from collections import namedtuple
 from fractions import Fraction
@@ -14,7 +16,19 @@ STEP_LIMIT = 0x555555
 CORRECTION_MIN = -(1 << 15)
 CORRECTION_MAX = (1 << 15) - 1
 TILES = 8
-DEFAULT_LANES = 4
+
+
+# Take the lane count from the design's package
+def package_lanes(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "resampler_pkg.sv")):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*localparam\s+int\s+LANES_PER_TILE\s*=\s*(\d+)\s*;", line)
+            if match:
+                return int(match.group(1))
+    raise ValueError(f"no LANES_PER_TILE in {path}")
+
+
+DEFAULT_LANES = package_lanes()
 LANE_RANGE = range(2, 6)
 ROWS = 32
 IN_BITS = 8
@@ -458,8 +472,9 @@ def check_windows(rng, trials, lanes):
     if largest_offset != width - 4:
         print(f"  FAIL largest offset {largest_offset} never reached W - 4 = {width - 4}")
         failures += 1
-    if lanes == DEFAULT_LANES and (min(counts) != 23 or max(counts) != samples):
-        print(f"  FAIL lane count range {min(counts)} to {max(counts)}, expected 23 to {samples}")
+    fewest = samples * ONE // STEP_LARGEST
+    if min(counts) != fewest or max(counts) != samples:
+        print(f"  FAIL lane count range {min(counts)} to {max(counts)}, expected {fewest} to {samples}")
         failures += 1
     return failures
 

@@ -3,7 +3,7 @@
 package resampler_pkg;
 
   // Sizing parameter
-  localparam int LANES_PER_TILE = 4;
+  localparam int LANES_PER_TILE = 5;
 
   // Derived sizes
   localparam int TILES = 8;
