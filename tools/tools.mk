@@ -1,0 +1,19 @@
+# Tool commands and options
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Placement and routing
+PNR := laypnr
+PNR_THREADS := 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Placement hooks of the router's own commands
+export PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+
+# Layout pictures, read by the open OpenROAD from DEF
+PICTURE := openroad
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit
