@@ -1,0 +1,185 @@
+# PASTORALE-TRS build
+
+include tools/tools.mk
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+BANK_LEF := $(LEF_DIR)/fakeregfile_32x46.lef
+BANK_LIB := $(LIB_DIR)/fakeregfile_32x46.lib
+
+# Corner libraries: LVT first, SLVT where timing needs it, RVT buffers only as port drivers
+corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+
+# Cells that no step may use
+# DFFHQx4 has no scan twin, scan flops come only from the scan swap, and RVT serves as a port driver alone.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* *_ASAP7_75t_R ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+SYNTH_LEAK_PRICE := 0.3
+
+# Floorplan utilizations: scan netlist cells over the tile core, and over what the top leaves for its cells
+TILE_UTILIZATION := 0.68
+TOP_UTILIZATION := 0.62
+
+# Lanes per tile, from the sizing package
+LANES_PER_TILE := $(shell sed -n 's/.*LANES_PER_TILE = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
+
+# Top cell area that the tile outline plans for, in square microns, from the top's scan netlist
+TOP_CELL_AREA := 9427
+
+# Sources
+RTL_FILES := rtl/resampler_pkg.sv $(filter-out rtl/resampler_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_HELPER_DIR := /opt/signoff
+
+TILE_DIR := build/resampler_tile
+TOP_DIR := build/resampler
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION LANES_PER_TILE
+export FLOW_DIR := $(CURDIR)/flow
+export SYNTH_THREADS
+
+.PHONY: all place tile-synth tile-floorplan tile-grid tile-scan tile-place tile-views top-synth top-floorplan top-grid top-scan top-place top-picture clean FORCE
+
+all: place
+place: tile-place top-place
+
+# Rebuild a stage only when the content of its inputs or settings changes
+# The stamp is rewritten only on a change, so make's dates then follow content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+# Run one layout stage from the previous stage's database
+# Arguments: level folder, design, stage script, log name, database to start from (empty for the netlist), settings.
+define layout_stage
+	@mkdir -p $(1)/logs
+	@echo "running $(3) for $(2)"
+	LEVEL_DIR=$(CURDIR)/$(1) DESIGN=$(2) START_DB=$(if $(5),$(CURDIR)/$(5)) $(6) $(PNR_RUN) $(3) > $(1)/logs/$(4).log 2>&1 || { tail -20 $(1)/logs/$(4).log; exit 1; }
+	@grep -E "^(tile|top|scan swap|tns|wns|worst slack|Design area|cells|area with)" $(1)/logs/$(4).log || true
+endef
+
+# Tile
+
+tile-synth: $(TILE_DIR)/synth/resampler_tile.v
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+tile-grid: $(TILE_DIR)/grid.odb
+tile-scan: $(TILE_DIR)/scan.odb
+tile-place: $(TILE_DIR)/place.odb
+tile-views: $(TILE_DIR)/resampler_tile_slow.lib $(TILE_DIR)/resampler_tile_fast.lib
+
+$(TILE_DIR)/stamps/synth: $(RTL_FILES) constraints/resampler_tile.sdc $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
+
+$(TILE_DIR)/synth/resampler_tile.v: $(TILE_DIR)/stamps/synth
+	@mkdir -p $(@D) $(TILE_DIR)/logs
+	@echo "synthesizing resampler_tile"
+	DESIGN=resampler_tile SYNTH_DIR=$(@D) SDC_FILE=constraints/resampler_tile.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_RUN) > $(TILE_DIR)/logs/synth.log 2>&1 || { tail -20 $(TILE_DIR)/logs/synth.log; exit 1; }
+	@grep -E "FLOW-040|Cells|cells" $(TILE_DIR)/logs/synth.log | tail -3
+
+TILE_ENV = NETLIST=$(CURDIR)/$(TILE_DIR)/synth/resampler_tile.v SDC_FILE=$(CURDIR)/constraints/resampler_tile.sdc \
+	LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="" MACRO_LEFS="" SCAN_EXCLUDE=""
+TILE_FAST_ENV = $(subst $(SLOW_LIBS),$(FAST_LIBS),$(TILE_ENV))
+
+$(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl FORCE
+	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TOP_UTILIZATION) $(LANES_PER_TILE))
+
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/floorplan.tcl,floorplan,,$(TILE_ENV))
+
+$(TILE_DIR)/stamps/grid: $(TILE_DIR)/floorplan.odb flow/resampler_tile/grid.tcl FORCE
+	$(call stamp,)
+
+$(TILE_DIR)/grid.odb: $(TILE_DIR)/stamps/grid
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/grid.tcl,grid,$(TILE_DIR)/floorplan.odb,$(TILE_ENV))
+
+$(TILE_DIR)/stamps/scan: $(TILE_DIR)/grid.odb flow/scan_swap.tcl FORCE
+	$(call stamp,)
+
+$(TILE_DIR)/scan.odb: $(TILE_DIR)/stamps/scan
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/scan_swap.tcl,scan,$(TILE_DIR)/grid.odb,$(TILE_ENV))
+
+$(TILE_DIR)/stamps/place: $(TILE_DIR)/scan.odb flow/resampler_tile/place.tcl flow/report_cells.tcl FORCE
+	$(call stamp,)
+
+$(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/place.tcl,place,$(TILE_DIR)/scan.odb,$(TILE_ENV))
+
+$(TILE_DIR)/stamps/views: $(TILE_DIR)/place.odb flow/resampler_tile/views.tcl FORCE
+	$(call stamp,)
+
+$(TILE_DIR)/resampler_tile_slow.lib: $(TILE_DIR)/stamps/views
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_slow,$(TILE_DIR)/place.odb,$(TILE_ENV) VIEW_CORNER=slow TIMING_VIEW=1)
+
+$(TILE_DIR)/resampler_tile_fast.lib: $(TILE_DIR)/stamps/views
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_fast,$(TILE_DIR)/place.odb,$(TILE_FAST_ENV) VIEW_CORNER=fast TIMING_VIEW=1)
+
+# Top
+
+top-synth: $(TOP_DIR)/synth/resampler.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-grid: $(TOP_DIR)/grid.odb
+top-scan: $(TOP_DIR)/scan.odb
+top-place: $(TOP_DIR)/place.odb
+top-picture: $(TOP_DIR)/place.png
+
+TOP_MACRO_LIBS := $(TILE_DIR)/resampler_tile_slow.lib $(BANK_LIB)
+
+$(TOP_DIR)/stamps/synth: $(RTL_FILES) constraints/resampler.sdc $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
+
+$(TOP_DIR)/synth/resampler.v: $(TOP_DIR)/stamps/synth
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "synthesizing resampler"
+	DESIGN=resampler SYNTH_DIR=$(@D) SDC_FILE=constraints/resampler.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="resampler_tile" RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_RUN) > $(TOP_DIR)/logs/synth.log 2>&1 || { tail -20 $(TOP_DIR)/logs/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(TOP_DIR)/logs/synth.log | tail -1
+
+TOP_ENV = NETLIST=$(CURDIR)/$(TOP_DIR)/synth/resampler.v SDC_FILE=$(CURDIR)/constraints/resampler.sdc \
+	LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="$(addprefix $(CURDIR)/,$(TILE_DIR)/resampler_tile_slow.lib) $(BANK_LIB)" \
+	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" SCAN_EXCLUDE="*_sync.meta* *_sync.q*"
+
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl FORCE
+	$(call stamp,$(TOP_UTILIZATION))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_ENV))
+
+$(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl FORCE
+	$(call stamp,)
+
+$(TOP_DIR)/grid.odb: $(TOP_DIR)/stamps/grid
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/grid.tcl,grid,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
+
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl FORCE
+	$(call stamp,)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
+	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_swap.tcl,scan,$(TOP_DIR)/grid.odb,$(TOP_ENV))
+
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/report_cells.tcl FORCE
+	$(call stamp,)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/place.tcl,place,$(TOP_DIR)/scan.odb,$(TOP_ENV))
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
+	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
+	$(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+clean:
+	rm -rf $(TILE_DIR) $(TOP_DIR)

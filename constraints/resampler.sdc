@@ -1,0 +1,110 @@
+# Resampler top constraints
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists mode]} {
+    set mode func
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set mode $::env(SIGNOFF_MODE)
+    }
+}
+if {$mode eq "shift"} {
+    set core_period 10000.0
+    set fabric_period 10000.0
+} else {
+    set core_period 740.7
+    set fabric_period 2500.0
+}
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Fabric clock
+create_clock -name ahb_hclk -period $fabric_period [get_ports ahb_hclk]
+set_clock_uncertainty -setup 75 [get_clocks ahb_hclk]
+set_clock_uncertainty -hold 8 [get_clocks ahb_hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the banks by 10%, since their Liberty has only the typical corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Hold the test controls at their mode's values: both low in functional mode, both high in scan shift.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Port drivers and loads
+# Timing views are written without drivers, since the model would add the driver to every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ahb_hclk}]
+}
+set_load 2 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival ahb_hclk]
+
+if {$mode eq "shift"} {
+    # Scan shift, every port at half the period
+    set core_inputs [all_inputs -no_clocks]
+    set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_inputs
+    set_input_delay {*}$core -min 0 $core_inputs
+    set_output_delay {*}$core -max [expr {0.5 * $core_period}] [all_outputs]
+    set_output_delay {*}$core -min 0 [all_outputs]
+} else {
+    # ADC interface
+    set adc_inputs [get_ports {adc_xi[*] adc_xq[*] adc_yi[*] adc_yq[*] adc_valid}]
+    set_input_delay {*}$core -max 370 $adc_inputs
+    set_input_delay {*}$core -min 0 $adc_inputs
+
+    # Timing recovery loop
+    set_input_delay {*}$core -max 333 [get_ports {timing_correction[*]}]
+    set_input_delay {*}$core -min 0 [get_ports {timing_correction[*]}]
+
+    # Equalizer
+    set_input_delay {*}$core -max 296 [get_ports eq_ready]
+    set_input_delay {*}$core -min 0 [get_ports eq_ready]
+    set eq_outputs [get_ports {eq_data[*] eq_valid eq_overflow}]
+    set_output_delay {*}$core -max 296 $eq_outputs
+    set_output_delay {*}$core -min 0 $eq_outputs
+
+    # AHB-Lite
+    set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+    set_input_delay {*}$fabric -max 1250 $ahb_inputs
+    set_input_delay {*}$fabric -min 0 $ahb_inputs
+    set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+    set_output_delay {*}$fabric -max 1250 $ahb_outputs
+    set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+    # Core reset and scan ports at half the period
+    set half_inputs [get_ports {core_rst_n scan_in[*]}]
+    set_input_delay {*}$core -max [expr {0.5 * $core_period}] $half_inputs
+    set_input_delay {*}$core -min 0 $half_inputs
+    set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+}
+
+# Crossings
+# core_rst_n is asynchronous and enters the two-flop core reset synchronizer, so its path
+# is bounded to one core period from the pin and has no hold check.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Fabric to core: register requests, held register data and the registered fabric reset pass
+# through two-flop synchronizers or are held stable for them, so each path is bounded to one
+# core period, which keeps the held data ahead of the synchronized request.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+
+# Core to fabric: status requests, held status data, acknowledges and the core reset copy,
+# bounded to one core period for the same reason.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]

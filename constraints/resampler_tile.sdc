@@ -1,0 +1,73 @@
+# Resampler tile constraints
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists mode]} {
+    set mode func
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set mode $::env(SIGNOFF_MODE)
+    }
+}
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 740.7
+}
+
+# Core clock, gated in the top and named as there
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold the test controls at their mode's values: both low in functional mode, both high in scan shift.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Port drivers and loads
+# Timing views are written without drivers, since the model would add the driver to every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_load 3 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+
+if {$mode eq "shift"} {
+    # Scan shift
+    set_input_delay {*}$core -max [expr {0.5 * $period}] [all_inputs -no_clocks]
+    set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+    set_output_delay {*}$core -max [expr {0.5 * $period}] [all_outputs]
+    set_output_delay {*}$core -min 0 [all_outputs]
+    return
+}
+
+# Feeder interface
+# The feeder registers stand in the west band beside the tile: 60 ps clock-to-output at the slow
+# corner, 130 ps of wire and up to three repeaters from anywhere in the band to the pin, and 60 ps
+# for the arrival window that both levels share, so 250 ps. At the fast corner the feeder's
+# clock-to-output covers the early side of that window, so the least delay is 0.
+set feeder_inputs [get_ports {window[*] lane_offset[*] lane_mu[*] lane_valid[*] reset}]
+set_input_delay {*}$core -max 250 $feeder_inputs
+set_input_delay {*}$core -min 0 $feeder_inputs
+
+# Rotator interface
+# The rotator's input registers stand in the east band beside the tile: 110 ps of wire and
+# repeaters, 30 ps of setup and 60 ps for the arrival window, so 200 ps. Their hold time is covered
+# by the same window.
+set rotator_outputs [get_ports {result[*] result_valid[*]}]
+set_output_delay {*}$core -max 200 $rotator_outputs
+set_output_delay {*}$core -min 0 $rotator_outputs
+
+# Scan ports at half the period
+set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
