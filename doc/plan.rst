@@ -233,34 +233,37 @@ count starts at the edge (E0) that samples word w at the ADC ports.
    * - E0
      - ADC port registers take w and its correction
    * - E1
-     - phase loop registers phi and the positions of w, history takes w,
-       step multiples for w + 1
+     - phase loop registers phi' and takes a copy of phi and the lane
+       multiples k s_w of w, history takes w, step multiples for w + 1
    * - E2
-     - window multiplexer into the feeder registers (needs w + 1 in the port
-       registers, so one edge later for each cycle that w + 1 is late)
+     - position register takes the positions of w; window stage takes the
+       window samples of w (needs w + 1 in the port registers, so one edge
+       later for each cycle that w + 1 is late)
    * - E3
-     - tile: tap select
+     - window multiplexer into the feeder registers
    * - E4
+     - tile: tap select
+   * - E5
      - tile: sub-filters
-   * - E5 to E7
+   * - E6 to E8
      - tile: Horner steps 1 to 3
-   * - E8
+   * - E9
      - tile: round and saturate (tile output register); FIFO write decision
-   * - E9, E10
+   * - E10, E11
      - rotator stages
-   * - E11
-     - bank write
    * - E12
-     - bank read of a complete row
+     - bank write
    * - E13
-     - read data register
+     - bank read of a complete row
    * - E14
-     - output register: eq_valid high with the row
+     - read data register
    * - E15
+     - output register: eq_valid high with the row
+   * - E16
      - the equalizer takes the row
 
 With consecutive accepted words and eq_ready high, the first word that holds
-samples of w is taken at E15, or at E16 when only the samples of w + 1 complete
+samples of w is taken at E16, or at E17 when only the samples of w + 1 complete
 that row. The bench figure latency_cycles counts these edges (limit 22).
 
 Clocks, resets and modes

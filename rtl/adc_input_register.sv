@@ -15,7 +15,6 @@ module adc_input_register
   input  logic adc_valid,
   input  logic [CORRECTION_BITS-1:0] timing_correction,
   output logic [SAMPLES*SAMPLE_BITS-1:0] port_sample,
-  output logic [2*SAMPLE_BITS-1:0] port_head,
   output logic [CORRECTION_BITS-1:0] port_correction,
   output logic word_new
 );
@@ -54,12 +53,6 @@ module adc_input_register
       port_correction <= timing_correction;
     else if (clear)
       port_correction <= '0;
-  end
-
-  // Samples 0 and 1 are kept twice, once at their pins and once beside the
-  // southern feeders, so that no feeder path runs the length of the band.
-  always_ff @(posedge clk) begin
-    if (load) port_head <= sample[2*SAMPLE_BITS-1:0];
   end
 
   // Flag the cycle after an accepted word

@@ -60,7 +60,7 @@ module phase_accumulator
   endfunction
 
   logic [PHASE_BITS-1:0] phase;
-  logic [PHASE_BITS-1:0] lane_phase;
+  logic [PHASE_BITS-1:0] word_phase;
   logic [STEP_BITS-1:0] delta;
   logic [STEP_BITS-1:0] delta_next;
   logic [SAMPLES:FIRST_COUNT][SIGNED_BITS-1:0] threshold;
@@ -69,12 +69,15 @@ module phase_accumulator
   logic floor_step;
   logic [SIGNED_BITS-1:0] step_term;
   logic [SIGNED_BITS-1:0] correction_term;
+  logic [SAMPLES-1:1][POSITION_BITS-1:0] multiple;
   logic [SAMPLES-1:0][POSITION_BITS-1:0] position;
   logic [SAMPLES-1:0] below;
   logic [SAMPLES:FIRST_COUNT-1] in_word;
   logic [SAMPLES:FIRST_COUNT][PHASE_BITS-1:0] wrapped;
   logic [PHASE_BITS-1:0] phase_next;
   logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] word_count;
+  logic position_load;
 
   // Floor the excess of the step at zero
   assign step_sum = SUM_BITS'(core_step) + {{(SUM_BITS-CORRECTION_BITS){port_correction[CORRECTION_BITS-1]}}, port_correction};
@@ -136,8 +139,12 @@ module phase_accumulator
     end
   end
 
-  // Form the lane positions phi + k s in a carry-save tree
-  for (genvar k = 0; k < SAMPLES; k++) begin : g_position
+  // The lane positions phi + k s are added one cycle after the phase loop,
+  // from a copy of phi and the multiples k s taken with it, so that the
+  // wide position adders stay off the loop's cycle.
+
+  // Form the lane multiples k s in a carry-save tree
+  for (genvar k = 1; k < SAMPLES; k++) begin : g_multiple
     localparam logic [DIGITS-1:0] ADD = signed_digits(k, 1'b0);
     localparam logic [DIGITS-1:0] SUBTRACT = signed_digits(k, 1'b1);
     localparam logic [SIGNED_BITS-1:0] WHOLE = SIGNED_BITS'(k) << FRACTION_BITS;
@@ -145,7 +152,6 @@ module phase_accumulator
     localparam int OPERANDS = 3;
     logic [OPERANDS-1:0][SIGNED_BITS-1:0] operand;
     logic [1:0][SIGNED_BITS-1:0] first;
-    logic [1:0][SIGNED_BITS-1:0] second;
     logic [1:0][SIGNED_BITS-1:0] last;
     logic [SIGNED_BITS-1:0] sum;
 
@@ -163,11 +169,28 @@ module phase_accumulator
       end
     end
 
-    assign first = compress(SIGNED_BITS'(lane_phase), operand[0], operand[1]);
-    assign second = compress(first[0], first[1], operand[2]);
-    assign last = compress(second[0], second[1], WHOLE + SIGNED_BITS'(NEGATED));
+    assign first = compress(operand[0], operand[1], operand[2]);
+    assign last = compress(first[0], first[1], WHOLE + SIGNED_BITS'(NEGATED));
     assign sum = last[0] + last[1];
-    assign position[k] = sum[POSITION_BITS-1:0];
+
+    always_ff @(posedge clk) begin
+      if (word_new) multiple[k] <= sum[POSITION_BITS-1:0];
+    end
+  end
+
+  // Copy the phase of the word
+  always_ff @(posedge clk) begin
+    if (word_new) word_phase <= phase;
+  end
+
+  // Add the phase to the multiples
+  assign position[0] = POSITION_BITS'(word_phase);
+
+  for (genvar k = 1; k < SAMPLES; k++) begin : g_position
+    assign position[k] = POSITION_BITS'(word_phase) + multiple[k];
+  end
+
+  for (genvar k = 0; k < SAMPLES; k++) begin : g_below
     assign below[k] = position[k] < LIMIT;
   end
 
@@ -195,16 +218,17 @@ module phase_accumulator
     end
   end
 
-  // Close the phase loop, and copy the phase for the lane positions so
-  // that nothing else loads the loop register
+  // Close the phase loop
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       phase <= '0;
-      lane_phase <= '0;
-    end else if (word_new) begin
+    else if (word_new)
       phase <= phase_next;
-      lane_phase <= phase_next;
-    end
+  end
+
+  // Hold the count for the positions
+  always_ff @(posedge clk) begin
+    if (word_new) word_count <= count_next;
   end
 
   // Track the first word and the waiting word
@@ -222,10 +246,17 @@ module phase_accumulator
       pending <= 1'b1;
   end
 
-  // Register the lane positions
+  // Register the lane positions one edge after the loop
+  always_ff @(posedge clk) begin
+    if (reset)
+      position_load <= 1'b0;
+    else
+      position_load <= word_new;
+  end
+
   for (genvar k = 0; k < SAMPLES; k++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (word_new) begin
+      if (position_load) begin
         position_index[k*INDEX_BITS +: INDEX_BITS] <= position[k][FRACTION_BITS +: INDEX_BITS];
         position_mu[k*MU_BITS +: MU_BITS] <= position[k][FRACTION_BITS-MU_BITS +: MU_BITS];
       end
@@ -233,13 +264,13 @@ module phase_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (word_new) position_count <= count_next;
+    if (position_load) position_count <= word_count;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       position_valid <= '0;
-    else if (word_new)
+    else if (position_load)
       position_valid <= below;
   end
 

@@ -74,7 +74,6 @@ module resampler
   // Register the ADC ports
   logic started;
   logic [SAMPLES*SAMPLE_BITS-1:0] port_sample;
-  logic [2*SAMPLE_BITS-1:0] port_head;
   logic [CORRECTION_BITS-1:0] port_correction;
   logic word_new;
 
@@ -91,7 +90,6 @@ module resampler
     .adc_valid,
     .timing_correction,
     .port_sample,
-    .port_head,
     .port_correction,
     .word_new
   );
@@ -127,11 +125,11 @@ module resampler
   logic history_clock;
   logic [SAMPLES-1:0] feeder_valid;
 
-  // Keep the gate open for one edge after the last load, so that the
-  // feeder valids return to zero.
-  assign feeder_load = word_new && pending;
+  // Keep the gate open for the feeder load, one edge after the window
+  // load, and for one edge after the last load, so that the feeder valids
+  // return to zero.
   assign feeder_active = |feeder_valid;
-  assign history_enable = word_new || feeder_active || core_reset;
+  assign history_enable = word_new || feeder_load || feeder_active || core_reset;
 
   clock_gate u_history_gate (
     .clk(core_clk),
@@ -140,21 +138,18 @@ module resampler
     .gated_clk(history_clock)
   );
 
-  // Sample history
-  logic [SAMPLES*SAMPLE_BITS-1:0] history_word;
-  logic [SAMPLE_BITS-1:0] history_last;
+  // Sample history and window stage
   logic [(SAMPLES+3)*SAMPLE_BITS-1:0] extended_word;
 
   sample_history u_history (
     .clk(history_clock),
+    .reset(core_reset),
     .word_new,
     .pending,
     .port_sample,
-    .history_word,
-    .history_last
+    .feeder_load,
+    .extended_word
   );
-
-  assign extended_word = {port_head, history_word, history_last};
 
   // Feed the tile windows
   logic [TILES-1:0][WINDOW*SAMPLE_BITS-1:0] feeder_window;
