@@ -20,6 +20,7 @@ corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 
 # Cells that no step may use
 # DFFHQx4 has no scan twin, scan flops come only from the scan swap, and RVT serves as a port driver alone.
@@ -77,7 +78,7 @@ tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-grid: $(TILE_DIR)/grid.odb
 tile-scan: $(TILE_DIR)/scan.odb
 tile-place: $(TILE_DIR)/place.odb
-tile-views: $(TILE_DIR)/resampler_tile_slow.lib $(TILE_DIR)/resampler_tile_fast.lib
+tile-views: $(TILE_DIR)/resampler_tile_slow.lib $(TILE_DIR)/resampler_tile_fast.lib $(TILE_DIR)/resampler_tile_typical.lib
 
 $(TILE_DIR)/stamps/synth: $(RTL_FILES) constraints/resampler_tile.sdc $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
@@ -93,6 +94,7 @@ $(TILE_DIR)/synth/resampler_tile.v: $(TILE_DIR)/stamps/synth
 TILE_ENV = NETLIST=$(CURDIR)/$(TILE_DIR)/synth/resampler_tile.v SDC_FILE=$(CURDIR)/constraints/resampler_tile.sdc \
 	LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="" MACRO_LEFS="" SCAN_EXCLUDE=""
 TILE_FAST_ENV = $(subst $(SLOW_LIBS),$(FAST_LIBS),$(TILE_ENV))
+TILE_TYPICAL_ENV = $(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TILE_ENV))
 
 $(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl FORCE
 	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TOP_UTILIZATION) $(LANES_PER_TILE))
@@ -126,6 +128,9 @@ $(TILE_DIR)/resampler_tile_slow.lib: $(TILE_DIR)/stamps/views
 
 $(TILE_DIR)/resampler_tile_fast.lib: $(TILE_DIR)/stamps/views
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_fast,$(TILE_DIR)/place.odb,$(TILE_FAST_ENV) VIEW_CORNER=fast TIMING_VIEW=1)
+
+$(TILE_DIR)/resampler_tile_typical.lib: $(TILE_DIR)/stamps/views
+	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_typical,$(TILE_DIR)/place.odb,$(TILE_TYPICAL_ENV) VIEW_CORNER=typical TIMING_VIEW=1)
 
 # Top
 
@@ -183,3 +188,28 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
+
+# Checks
+
+FLOORPLAN_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLOW_DIR=$(CURDIR)/flow
+
+check-floorplan: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb
+	LEVEL=resampler_tile FLOORPLAN_DEF=$(TILE_DIR)/floorplan.def PLACED_DEF=$(TILE_DIR)/place.def MACRO_LEFS="" \
+	$(FLOORPLAN_CHECK_ENV) $(PICTURE_RUN) scripts/check_floorplan.tcl
+	LEVEL=resampler FLOORPLAN_DEF=$(TOP_DIR)/floorplan.def PLACED_DEF=$(TOP_DIR)/place.def BANKS=$(shell expr 8 \* $(LANES_PER_TILE)) \
+	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" $(FLOORPLAN_CHECK_ENV) $(PICTURE_RUN) scripts/check_floorplan.tcl
+
+model-test:
+	python3 tests/test_model.py
+
+signoff-function:
+	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
+	signoff run signoff/resampler.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb $(TILE_DIR)/resampler_tile_typical.lib
+	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
+	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
+
+ci: model-test signoff-function place check-floorplan signoff-early
+
+.PHONY: check-floorplan model-test signoff-function signoff-early ci

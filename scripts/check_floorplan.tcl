@@ -32,6 +32,7 @@ puts "$level: die $die_width x $die_height um"
 
 # Sort the instances
 set macros {}
+set keepouts {}
 set cell_area 0.0
 set plain_flops {}
 set scan_flops 0
@@ -123,8 +124,8 @@ if {$level eq "resampler_tile"} {
     set tiles {}
     foreach inst $macros {
         set box [$inst getBBox]
-        set width [expr {[$box dx] / $units}]
-        set height [expr {[$box dy] / $units}]
+        set width [expr {[$box getDX] / $units}]
+        set height [expr {[$box getDY] / $units}]
         if {[[$inst getMaster] getName] eq "resampler_tile"} {
             set free_area [expr {$free_area - $width * $height}]
             lappend tiles [list [expr {[$box yMin] / $units}] [expr {[$box yMax] / $units}] $width [$inst getName] [$inst getOrient]]
@@ -194,12 +195,29 @@ foreach inst $macros {
         continue
     }
     if {$orient ni {R0 MY}} { lappend bad "[$inst getName]:$orient" }
-    set halo [$inst getHalo]
-    if {$halo eq "NULL" || [$halo xMin] < 2.0 * $units - 1} {
-        lappend bad "[$inst getName]:no-halo"
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+}
+
+# Check that no cell stands within 2 um of a bank
+set reach [expr {round(2.0 * $units) - 1}]
+set intruders 0
+if {[info exists keepouts]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1 name
+            if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+                incr intruders
+                if {$intruders <= 3} { lappend bad "[$inst getName]:near-$name" }
+            }
+        }
     }
 }
-check {[llength $bad] == 0} "macros in R0 or MY with 2 um keep-outs ([llength $macros] macros, [llength $bad] wrong: [lrange $bad 0 4])"
+check {[llength $bad] == 0} "macros in R0 or MY with 2 um keep-outs ([llength $macros] macros, $intruders cells inside keep-outs, wrong: [lrange $bad 0 4])"
 
 if {$level eq "resampler"} {
     set banks 0
