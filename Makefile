@@ -40,6 +40,7 @@ TOP_CELL_AREA := 9427
 
 # Sources
 RTL_FILES := rtl/resampler_pkg.sv $(filter-out rtl/resampler_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_RTL_FILES := rtl/resampler_pkg.sv rtl/farrow_interpolator.sv rtl/farrow_lane.sv rtl/resampler_tile.sv
 SDC_HELPER_DIR := /opt/signoff
 
 TILE_DIR := build/resampler_tile
@@ -80,14 +81,14 @@ tile-scan: $(TILE_DIR)/scan.odb
 tile-place: $(TILE_DIR)/place.odb
 tile-views: $(TILE_DIR)/resampler_tile_slow.lib $(TILE_DIR)/resampler_tile_fast.lib $(TILE_DIR)/resampler_tile_typical.lib
 
-$(TILE_DIR)/stamps/synth: $(RTL_FILES) constraints/resampler_tile.sdc $(SYNTH_SCRIPT) FORCE
+$(TILE_DIR)/stamps/synth: $(TILE_RTL_FILES) constraints/resampler_tile.sdc $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
 
 $(TILE_DIR)/synth/resampler_tile.v: $(TILE_DIR)/stamps/synth
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	@echo "synthesizing resampler_tile"
 	DESIGN=resampler_tile SYNTH_DIR=$(@D) SDC_FILE=constraints/resampler_tile.sdc \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" RTL_FILES="$(TILE_RTL_FILES)" \
 	$(SYNTH_RUN) > $(TILE_DIR)/logs/synth.log 2>&1 || { tail -20 $(TILE_DIR)/logs/synth.log; exit 1; }
 	@grep -E "FLOW-040|Cells|cells" $(TILE_DIR)/logs/synth.log | tail -3
 
@@ -120,16 +121,19 @@ $(TILE_DIR)/stamps/place: $(TILE_DIR)/scan.odb flow/resampler_tile/place.tcl flo
 $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/place.tcl,place,$(TILE_DIR)/scan.odb,$(TILE_ENV))
 
-$(TILE_DIR)/stamps/views: $(TILE_DIR)/place.odb flow/resampler_tile/views.tcl FORCE
-	$(call stamp,)
+# Each corner's view has its own stamp and its own session
+$(TILE_DIR)/stamps/views_%: $(TILE_DIR)/place.odb flow/resampler_tile/views.tcl FORCE
+	$(call stamp,$*)
 
-$(TILE_DIR)/resampler_tile_slow.lib: $(TILE_DIR)/stamps/views
+$(TILE_DIR)/resampler_tile.lef: $(TILE_DIR)/resampler_tile_slow.lib ;
+
+$(TILE_DIR)/resampler_tile_slow.lib: $(TILE_DIR)/stamps/views_slow
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_slow,$(TILE_DIR)/place.odb,$(TILE_ENV) VIEW_CORNER=slow TIMING_VIEW=1)
 
-$(TILE_DIR)/resampler_tile_fast.lib: $(TILE_DIR)/stamps/views
+$(TILE_DIR)/resampler_tile_fast.lib: $(TILE_DIR)/stamps/views_fast
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_fast,$(TILE_DIR)/place.odb,$(TILE_FAST_ENV) VIEW_CORNER=fast TIMING_VIEW=1)
 
-$(TILE_DIR)/resampler_tile_typical.lib: $(TILE_DIR)/stamps/views
+$(TILE_DIR)/resampler_tile_typical.lib: $(TILE_DIR)/stamps/views_typical
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_typical,$(TILE_DIR)/place.odb,$(TILE_TYPICAL_ENV) VIEW_CORNER=typical TIMING_VIEW=1)
 
 # Top
@@ -206,10 +210,19 @@ signoff-function:
 	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
 	signoff run signoff/resampler.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
-signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb $(TILE_DIR)/resampler_tile_typical.lib
+signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
 ci: model-test signoff-function place check-floorplan signoff-early
 
 .PHONY: check-floorplan model-test signoff-function signoff-early ci
+
+# Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl
+LEVEL ?= resampler
+STAGE ?= place
+run-script:
+	LEVEL_DIR=$(CURDIR)/build/$(LEVEL) DESIGN=$(LEVEL) START_DB=$(CURDIR)/build/$(LEVEL)/$(STAGE).odb \
+	$(if $(filter resampler,$(LEVEL)),$(TOP_ENV),$(TILE_ENV)) $(PNR_RUN) $(SCRIPT)
+
+.PHONY: run-script
