@@ -213,9 +213,9 @@ Resets
      - two or three core_clk edges later the core is in reset: accepted and
        waiting words, the FIFO contents and pointers, the phase and the
        overflow flag and count are lost. eq_valid and eq_overflow are low from
-       that edge on. The fabric side shows STATUS.ready = 0, busy = 0 and an
-       overflow count of 0 once its copy of the reset arrives. Register
-       values are kept.
+       the next edge on (three or four edges after core_rst_n falls). The
+       fabric side shows STATUS.ready = 0, busy = 0 and an overflow count of
+       0 once its copy of the reset arrives. Register values are kept.
    * - ahb_hresetn low
      - the registers take their reset values, HREADYOUT is high and transfers
        are ignored. The core keeps running with the values it holds, and
@@ -230,8 +230,8 @@ the reset, the transfer is repeated with the sender's current values.
 Ports and reset
 ---------------
 
-While core_rst_n is low (after its two or three synchronizer edges), adc_valid
-is ignored and eq_valid and eq_overflow are low. From the first ahb_hclk edge
+While core_rst_n is low, adc_valid is ignored after two or three core_clk
+edges, and eq_valid and eq_overflow are low after three or four. From the first ahb_hclk edge
 that samples ahb_hresetn low, HREADYOUT is high and transfers are ignored.
 HREADYOUT comes from registers only, because the AHB budgets of 1.25 ns at
 the input and at the output leave no time for a path from pin to pin. The first AHB transfer after

@@ -233,10 +233,11 @@ count starts at the edge (E0) that samples word w at the ADC ports.
    * - E0
      - ADC port registers take w and its correction
    * - E1
-     - phase loop registers phi' and takes a copy of phi and the lane
-       multiples k s_w of w, history takes w, step multiples for w + 1
+     - phase loop registers phi', and a copy of phi and s_w of w is taken
+       beside each feeder group; history takes w; step and thresholds for
+       w + 1
    * - E2
-     - position register takes the positions of w; window stage takes the
+     - each group's position register takes phi + k s_w for its lanes; window stage takes the
        window samples of w (needs w + 1 in the port registers, so one edge
        later for each cycle that w + 1 is late)
    * - E3
@@ -318,7 +319,10 @@ handshake is held in reset while either reset is asserted.
 Registers that control the datapath (valids, pointers, phase, counters) are
 reset synchronously. Datapath registers have no reset. The synchronized reset
 is ORed into every clock-gate enable, so gated registers see edges during
-reset.
+reset. The tiles with their feeders, and the east band (FIFO write and read
+sides and the equalizer port gating), take registered copies of the
+synchronized reset, one edge later. The reset's minimum length covers that
+edge, and the copies keep the reset net inside each region.
 
 Test
 ----

@@ -59,17 +59,20 @@ module phase_accumulator
     return pair;
   endfunction
 
+
   logic [PHASE_BITS-1:0] phase;
-  logic [PHASE_BITS-1:0] word_phase;
+  logic [STEP_BITS-1:0] step;
   logic [STEP_BITS-1:0] delta;
   logic [STEP_BITS-1:0] delta_next;
+  logic [SAMPLES:FIRST_COUNT][SIGNED_BITS-1:0] step_part;
   logic [SAMPLES:FIRST_COUNT][SIGNED_BITS-1:0] threshold;
   logic [SAMPLES:FIRST_COUNT][SIGNED_BITS-1:0] threshold_next;
   logic [SUM_BITS-1:0] step_sum;
   logic floor_step;
   logic [SIGNED_BITS-1:0] step_term;
   logic [SIGNED_BITS-1:0] correction_term;
-  logic [SAMPLES-1:1][POSITION_BITS-1:0] multiple;
+  logic [TILES-1:0][PHASE_BITS-1:0] group_phase;
+  logic [TILES-1:0][STEP_BITS-1:0] group_delta;
   logic [SAMPLES-1:0][POSITION_BITS-1:0] position;
   logic [SAMPLES-1:0] below;
   logic [SAMPLES:FIRST_COUNT-1] in_word;
@@ -79,54 +82,69 @@ module phase_accumulator
   logic [COUNT_BITS-1:0] word_count;
   logic position_load;
 
+  // Copy the step beside the loop
+  // The step and its threshold parts are taken one edge after the core
+  // registers change, and the ADC port accepts words one edge later too,
+  // so every word sees the step and its parts from the same load.
+  assign step_term = SIGNED_BITS'(core_step);
+
+  always_ff @(posedge clk) begin
+    step <= core_step;
+  end
+
   // Floor the excess of the step at zero
-  assign step_sum = SUM_BITS'(core_step) + {{(SUM_BITS-CORRECTION_BITS){port_correction[CORRECTION_BITS-1]}}, port_correction};
+  assign step_sum = SUM_BITS'(step) + {{(SUM_BITS-CORRECTION_BITS){port_correction[CORRECTION_BITS-1]}}, port_correction};
   assign floor_step = step_sum[SUM_BITS-1];
   assign delta_next = floor_step ? '0 : step_sum[STEP_BITS-1:0];
 
   // The phase loop compares the phase with S - k s for the counts that can
-  // occur. Each threshold is formed from the shifted terms of f and c in
-  // one carry-save tree, so that no carry chain runs ahead of the last
-  // one, and the floor selects S - k after the sum.
-  assign step_term = SIGNED_BITS'(core_step);
+  // occur. The part S - k f of each threshold is registered from the step,
+  // so that only the terms of k c remain in the carry-save tree ahead of the
+  // threshold register, and the floor selects S - k after the sum.
   assign correction_term = {{(SIGNED_BITS-CORRECTION_BITS){port_correction[CORRECTION_BITS-1]}}, port_correction};
 
   for (genvar k = FIRST_COUNT; k <= SAMPLES; k++) begin : g_threshold
     localparam logic [DIGITS-1:0] ADD = signed_digits(k, 1'b0);
     localparam logic [DIGITS-1:0] SUBTRACT = signed_digits(k, 1'b1);
     localparam logic [SIGNED_BITS-1:0] REST = SIGNED_BITS'(SAMPLES - k) << FRACTION_BITS;
-    localparam int NEGATED = 2 * $countones(ADD);
-    localparam int OPERANDS = 6;
-    logic [OPERANDS-1:0][SIGNED_BITS-1:0] operand;
+    localparam int NEGATED = $countones(ADD);
+    localparam int OPERANDS = 3;
+    logic [OPERANDS-1:0][SIGNED_BITS-1:0] step_operand;
+    logic [OPERANDS-1:0][SIGNED_BITS-1:0] correction_operand;
+    logic [1:0][SIGNED_BITS-1:0] step_first;
+    logic [1:0][SIGNED_BITS-1:0] step_last;
     logic [1:0][SIGNED_BITS-1:0] first;
-    logic [1:0][SIGNED_BITS-1:0] second;
-    logic [1:0][SIGNED_BITS-1:0] third;
-    logic [1:0][SIGNED_BITS-1:0] fourth;
     logic [1:0][SIGNED_BITS-1:0] last;
     logic [SIGNED_BITS-1:0] sum;
 
-    // Subtract k (f + c) as inverted terms, with the ones in the constant
+    // Subtract k f as inverted terms, with the ones of both parts in the constant
     always_comb begin
-      operand = '0;
+      step_operand = '0;
+      correction_operand = '0;
       for (int e = 0, slot = 0; e < DIGITS; e++) begin
         if (ADD[e]) begin
-          operand[slot] = ~(step_term << e);
-          operand[slot+1] = ~(correction_term << e);
-          slot = slot + 2;
+          step_operand[slot] = ~(step_term << e);
+          correction_operand[slot] = ~(correction_term << e);
+          slot = slot + 1;
         end
         if (SUBTRACT[e]) begin
-          operand[slot] = step_term << e;
-          operand[slot+1] = correction_term << e;
-          slot = slot + 2;
+          step_operand[slot] = step_term << e;
+          correction_operand[slot] = correction_term << e;
+          slot = slot + 1;
         end
       end
     end
 
-    assign first = compress(operand[0], operand[1], operand[2]);
-    assign second = compress(operand[3], operand[4], operand[5]);
-    assign third = compress(first[0], first[1], second[0]);
-    assign fourth = compress(third[0], third[1], second[1]);
-    assign last = compress(fourth[0], fourth[1], REST + SIGNED_BITS'(NEGATED));
+    assign step_first = compress(step_operand[0], step_operand[1], step_operand[2]);
+    assign step_last = compress(step_first[0], step_first[1], REST + SIGNED_BITS'(2 * NEGATED));
+
+    always_ff @(posedge clk) begin
+      step_part[k] <= step_last[0] + step_last[1];
+    end
+
+    // Subtract k c from the registered part
+    assign first = compress(step_part[k], correction_operand[0], correction_operand[1]);
+    assign last = compress(first[0], first[1], correction_operand[2]);
     assign sum = last[0] + last[1];
     assign threshold_next[k] = floor_step ? REST : sum;
   end
@@ -139,12 +157,22 @@ module phase_accumulator
     end
   end
 
-  // The lane positions phi + k s are added one cycle after the phase loop,
-  // from a copy of phi and the multiples k s taken with it, so that the
-  // wide position adders stay off the loop's cycle.
+  // Copy the phase and step of the word beside each feeder group, which
+  // forms its own lane positions phi + k s one edge after the loop. This
+  // keeps the wide position adders off the loop's cycle and out of the
+  // fan-out to the eight feeders.
+  for (genvar g = 0; g < TILES; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (word_new) begin
+        group_phase[g] <= phase;
+        group_delta[g] <= delta;
+      end
+    end
+  end
 
-  // Form the lane multiples k s in a carry-save tree
-  for (genvar k = 1; k < SAMPLES; k++) begin : g_multiple
+  // Add k s to the phase in a carry-save tree
+  for (genvar k = 0; k < SAMPLES; k++) begin : g_position
+    localparam int GROUP = k / LANES_PER_TILE;
     localparam logic [DIGITS-1:0] ADD = signed_digits(k, 1'b0);
     localparam logic [DIGITS-1:0] SUBTRACT = signed_digits(k, 1'b1);
     localparam logic [SIGNED_BITS-1:0] WHOLE = SIGNED_BITS'(k) << FRACTION_BITS;
@@ -152,6 +180,7 @@ module phase_accumulator
     localparam int OPERANDS = 3;
     logic [OPERANDS-1:0][SIGNED_BITS-1:0] operand;
     logic [1:0][SIGNED_BITS-1:0] first;
+    logic [1:0][SIGNED_BITS-1:0] second;
     logic [1:0][SIGNED_BITS-1:0] last;
     logic [SIGNED_BITS-1:0] sum;
 
@@ -159,38 +188,21 @@ module phase_accumulator
       operand = '0;
       for (int e = 0, slot = 0; e < DIGITS; e++) begin
         if (ADD[e]) begin
-          operand[slot] = SIGNED_BITS'(delta) << e;
+          operand[slot] = SIGNED_BITS'(group_delta[GROUP]) << e;
           slot = slot + 1;
         end
         if (SUBTRACT[e]) begin
-          operand[slot] = ~(SIGNED_BITS'(delta) << e);
+          operand[slot] = ~(SIGNED_BITS'(group_delta[GROUP]) << e);
           slot = slot + 1;
         end
       end
     end
 
     assign first = compress(operand[0], operand[1], operand[2]);
-    assign last = compress(first[0], first[1], WHOLE + SIGNED_BITS'(NEGATED));
+    assign second = compress(first[0], first[1], SIGNED_BITS'(group_phase[GROUP]));
+    assign last = compress(second[0], second[1], WHOLE + SIGNED_BITS'(NEGATED));
     assign sum = last[0] + last[1];
-
-    always_ff @(posedge clk) begin
-      if (word_new) multiple[k] <= sum[POSITION_BITS-1:0];
-    end
-  end
-
-  // Copy the phase of the word
-  always_ff @(posedge clk) begin
-    if (word_new) word_phase <= phase;
-  end
-
-  // Add the phase to the multiples
-  assign position[0] = POSITION_BITS'(word_phase);
-
-  for (genvar k = 1; k < SAMPLES; k++) begin : g_position
-    assign position[k] = POSITION_BITS'(word_phase) + multiple[k];
-  end
-
-  for (genvar k = 0; k < SAMPLES; k++) begin : g_below
+    assign position[k] = sum[POSITION_BITS-1:0];
     assign below[k] = position[k] < LIMIT;
   end
 

@@ -71,6 +71,33 @@ module resampler
     .overflow_event
   );
 
+  // Delay the core's ready and enable by the edge that the step takes to
+  // reach the phase loop, so that the first word after a load sees the
+  // step of that load
+  logic port_ready;
+  logic port_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      port_ready <= 1'b0;
+      port_enable <= 1'b0;
+    end else begin
+      port_ready <= core_ready;
+      port_enable <= core_enable;
+    end
+  end
+
+  // Copy the synchronized reset beside the tiles and into the east band
+  // The copies take the reset one edge later, inside the reset's minimum
+  // length, so that no reset net runs the length of the die.
+  logic [TILES-1:0] tile_reset;
+  logic east_reset;
+
+  always_ff @(posedge core_clk) begin
+    tile_reset <= {TILES{core_reset}};
+    east_reset <= core_reset;
+  end
+
   // Register the ADC ports
   logic started;
   logic [SAMPLES*SAMPLE_BITS-1:0] port_sample;
@@ -80,8 +107,8 @@ module resampler
   adc_input_register u_adc_input (
     .clk(core_clk),
     .reset(core_reset),
-    .core_ready,
-    .core_enable,
+    .core_ready(port_ready),
+    .core_enable(port_enable),
     .started,
     .adc_xi,
     .adc_xq,
@@ -107,7 +134,7 @@ module resampler
     .clk(core_clk),
     .reset(core_reset),
     .word_new,
-    .core_enable,
+    .core_enable(port_enable),
     .core_step,
     .port_correction,
     .started,
@@ -120,6 +147,7 @@ module resampler
 
   // Gate the history and feeder clock
   logic feeder_load;
+  logic [TILES-1:0] feeder_group_load;
   logic feeder_active;
   logic history_enable;
   logic history_clock;
@@ -148,6 +176,7 @@ module resampler
     .pending,
     .port_sample,
     .feeder_load,
+    .feeder_group_load,
     .extended_word
   );
 
@@ -161,8 +190,8 @@ module resampler
       .TILE(t)
     ) u_feeder (
       .clk(history_clock),
-      .reset(core_reset),
-      .feeder_load,
+      .reset(tile_reset[t]),
+      .feeder_load(feeder_group_load[t]),
       .extended_word,
       .position_index(position_index[t*LANES_PER_TILE*INDEX_BITS +: LANES_PER_TILE*INDEX_BITS]),
       .position_mu(position_mu[t*LANES_PER_TILE*MU_BITS +: LANES_PER_TILE*MU_BITS]),
@@ -191,7 +220,7 @@ module resampler
 
   resampler_tile u_tile0 (
     .clk(tile_clock[0]),
-    .reset(core_reset),
+    .reset(tile_reset[0]),
     .window(feeder_window[0]),
     .lane_offset(feeder_offset[0]),
     .lane_mu(feeder_mu[0]),
@@ -206,7 +235,7 @@ module resampler
 
   resampler_tile u_tile1 (
     .clk(tile_clock[1]),
-    .reset(core_reset),
+    .reset(tile_reset[1]),
     .window(feeder_window[1]),
     .lane_offset(feeder_offset[1]),
     .lane_mu(feeder_mu[1]),
@@ -221,7 +250,7 @@ module resampler
 
   resampler_tile u_tile2 (
     .clk(tile_clock[2]),
-    .reset(core_reset),
+    .reset(tile_reset[2]),
     .window(feeder_window[2]),
     .lane_offset(feeder_offset[2]),
     .lane_mu(feeder_mu[2]),
@@ -236,7 +265,7 @@ module resampler
 
   resampler_tile u_tile3 (
     .clk(tile_clock[3]),
-    .reset(core_reset),
+    .reset(tile_reset[3]),
     .window(feeder_window[3]),
     .lane_offset(feeder_offset[3]),
     .lane_mu(feeder_mu[3]),
@@ -251,7 +280,7 @@ module resampler
 
   resampler_tile u_tile4 (
     .clk(tile_clock[4]),
-    .reset(core_reset),
+    .reset(tile_reset[4]),
     .window(feeder_window[4]),
     .lane_offset(feeder_offset[4]),
     .lane_mu(feeder_mu[4]),
@@ -266,7 +295,7 @@ module resampler
 
   resampler_tile u_tile5 (
     .clk(tile_clock[5]),
-    .reset(core_reset),
+    .reset(tile_reset[5]),
     .window(feeder_window[5]),
     .lane_offset(feeder_offset[5]),
     .lane_mu(feeder_mu[5]),
@@ -281,7 +310,7 @@ module resampler
 
   resampler_tile u_tile6 (
     .clk(tile_clock[6]),
-    .reset(core_reset),
+    .reset(tile_reset[6]),
     .window(feeder_window[6]),
     .lane_offset(feeder_offset[6]),
     .lane_mu(feeder_mu[6]),
@@ -296,7 +325,7 @@ module resampler
 
   resampler_tile u_tile7 (
     .clk(tile_clock[7]),
-    .reset(core_reset),
+    .reset(tile_reset[7]),
     .window(feeder_window[7]),
     .lane_offset(feeder_offset[7]),
     .lane_mu(feeder_mu[7]),
@@ -340,7 +369,7 @@ module resampler
     .COUNT_BITS(COUNT_BITS)
   ) u_write_control (
     .clk(write_clock),
-    .reset(core_reset),
+    .reset(east_reset),
     .feeder_load,
     .lane_count(position_count),
     .read_pointer,
@@ -406,7 +435,7 @@ module resampler
 
   fifo_read_output u_read_output (
     .clk(read_clock),
-    .reset(core_reset),
+    .reset(east_reset),
     .eq_ready,
     .written_pointer,
     .bank_data(bank_read_data),
@@ -419,7 +448,7 @@ module resampler
   );
 
   // Hide transfers while the core is in reset
-  assign eq_valid = output_valid && !core_reset;
-  assign eq_overflow = overflow_port && !core_reset;
+  assign eq_valid = output_valid && !east_reset;
+  assign eq_overflow = overflow_port && !east_reset;
 
 endmodule

@@ -9,6 +9,7 @@ module sample_history
   input  logic pending,
   input  logic [SAMPLES*SAMPLE_BITS-1:0] port_sample,
   output logic feeder_load,
+  output logic [TILES-1:0] feeder_group_load,
   output logic [(SAMPLES+3)*SAMPLE_BITS-1:0] extended_word
 );
 
@@ -57,6 +58,14 @@ module sample_history
       feeder_load <= 1'b0;
     else
       feeder_load <= window_load;
+  end
+
+  // Copy the load beside each feeder, which enables its whole window register
+  always_ff @(posedge clk) begin
+    if (reset)
+      feeder_group_load <= '0;
+    else
+      feeder_group_load <= {TILES{window_load}};
   end
 
 endmodule
