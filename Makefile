@@ -206,6 +206,9 @@ check-floorplan: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb
 model-test:
 	python3 tests/test_model.py
 
+four-state:
+	scripts/four_state.sh
+
 signoff-function:
 	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
 	signoff run signoff/resampler.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
@@ -214,9 +217,9 @@ signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
-ci: model-test signoff-function place check-floorplan signoff-early
+ci: model-test four-state signoff-function place check-floorplan signoff-early
 
-.PHONY: check-floorplan model-test signoff-function signoff-early ci
+.PHONY: check-floorplan model-test four-state signoff-function signoff-early ci
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl
 LEVEL ?= resampler

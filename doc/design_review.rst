@@ -60,7 +60,8 @@ run is in the README and in ``runs/``.
      - eq_valid and eq_overflow ANDed with the synchronized reset after their
        port registers, HREADYOUT forced high in fabric reset, the
        synchronized reset ORed into every clock-gate enable.
-     - test=core_reset; four-state simulation after reset
+     - test=core_reset; ``scripts/four_state.sh`` (four-state run from
+       power-up, both resets at their minimum length)
    * - DR7
      - serious
      - A two-flop synchronizer on ahb_hresetn loses the first AHB write after

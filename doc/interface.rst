@@ -185,7 +185,9 @@ while the handshake is idle.
 
 The overflow flag and count return to the fabric domain through a second
 handshake of the same kind. STATUS and OVERFLOW_COUNT show the last values
-received, about ten ahb_hclk cycles behind the core.
+received. A dropped word that finds the status handshake idle shows in both at
+most five ahb_hclk edges after its eq_overflow pulse, at the nominal clock
+periods.
 
 Enable
 ------

@@ -52,3 +52,10 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# The top's testbench cannot see the tile's valids or its results while no valid is set,
+# so a bench of the tile's own ports joins the mutant and coverage checks.
+[[extra_bench]]
+top = "resampler_tile_port_tb"
+files = ["tb/resampler_ref_pkg.sv", "tests/tile/resampler_tile_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
