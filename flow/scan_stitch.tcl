@@ -1,0 +1,450 @@
+# Scan chain stitching
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [expr {double([$block getDefUnits])}]
+
+# Find the clock port behind a flop, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Collect the scan flops of each clock domain
+# Flops named in SCAN_EXCLUDE (reset and handshake synchronizers) stay out of every chain.
+set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+array set domain_flops {}
+array set flop_domain {}
+set excluded 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $exclude {
+        if {[string match $pattern $name]} {
+            set skip 1
+        }
+    }
+    if {$skip} {
+        incr excluded
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq ""} {
+        error "scan stitch: no clock port found behind [$inst getName]"
+    }
+    lappend domain_flops($port) $inst
+    set flop_domain($name) $port
+}
+foreach port [lsort [array names domain_flops]] {
+    puts "scan stitch: [llength $domain_flops($port)] flops on clock $port"
+}
+puts "scan stitch: $excluded flops excluded"
+
+# Read the chain count of each domain
+# SCAN_CHAINS pairs a clock port with its chain count, and the chains are numbered in that order.
+set chain_index 0
+set domain_chains {}
+foreach {port count} $::env(SCAN_CHAINS) {
+    if {![info exists domain_flops($port)]} {
+        error "scan stitch: SCAN_CHAINS names clock $port, which clocks no scan flop"
+    }
+    lappend domain_chains $port $count $chain_index
+    incr chain_index $count
+}
+foreach port [array names domain_flops] {
+    if {[lsearch -exact [lmap {name count first} $domain_chains {set name}] $port] < 0} {
+        error "scan stitch: clock $port has scan flops but no chains in SCAN_CHAINS"
+    }
+}
+
+# Find the scan ports
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    foreach kind {scan_in scan_out} {
+        set bterm [$block findBTerm "$kind\[$chain\]"]
+        if {$bterm eq "NULL"} {
+            error "scan stitch: port $kind\[$chain\] is missing"
+        }
+        set box [$bterm getBBox]
+        set port_x($kind,$chain) [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y($kind,$chain) [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Find where each chain's own part starts
+# Where a hardened block's chain already drives a scan output, this level's flops follow the block's
+# flops on the same chain. Elsewhere the output is tied low and the chain starts at its scan input.
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [net_driver $port_net]
+    set source $port_net
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
+        set driver [net_driver $source]
+    }
+    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set start_x($chain) $port_x(scan_in,$chain)
+        set start_y($chain) $port_y(scan_in,$chain)
+        continue
+    }
+    lassign [inst_center [$driver getInst]] start_x($chain) start_y($chain)
+    if {$source eq $port_net} {
+        $driver disconnect
+        set source [odb::dbNet_create $block "scan_block_out_$chain"]
+        $driver connect $source
+    }
+    set chain_input($chain) $source
+    set origin [$driver getInst]
+    while {[string match BUF* [[$origin getMaster] getName]]} {
+        set upstream [net_driver [[$origin findITerm A] getNet]]
+        if {$upstream eq ""} {
+            break
+        }
+        set origin [$upstream getInst]
+    }
+    set chain_block($chain) [$origin getName]
+    puts "scan stitch: chain $chain continues from $chain_block($chain)"
+}
+
+# Split a domain into clusters at wide empty columns, such as the tile column of the top
+set gap [expr {20.0 * $units}]
+proc split_at_gaps {flops gap} {
+    set sorted [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [inst_center $inst] 0]}]]
+    set clusters {}
+    set current {}
+    set last_x ""
+    foreach item $sorted {
+        lassign $item inst x
+        if {$last_x ne "" && $x - $last_x > $gap} {
+            lappend clusters $current
+            set current {}
+        }
+        lappend current $inst
+        set last_x $x
+    }
+    lappend clusters $current
+    return $clusters
+}
+
+# Share a domain's chains among its clusters by flop count, at least one each
+proc share_chains {clusters chains} {
+    set total 0
+    foreach cluster $clusters {
+        incr total [llength $cluster]
+    }
+    set shares {}
+    set given 0
+    foreach cluster $clusters {
+        set share [expr {max(1, int(floor(double($chains) * [llength $cluster] / $total)))}]
+        lappend shares $share
+        incr given $share
+    }
+    while {$given < $chains} {
+        set best 0
+        set best_load 0.0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            set load [expr {double([llength [lindex $clusters $i]]) / [lindex $shares $i]}]
+            if {$load > $best_load} {
+                set best $i
+                set best_load $load
+            }
+        }
+        lset shares $best [expr {[lindex $shares $best] + 1}]
+        incr given
+    }
+    return $shares
+}
+
+# Order one chain's flops by a serpentine over bands of rows
+# The band height balances the band length against the zigzag inside a band. The band count is odd
+# when the chain's ports sit on opposite sides, so that the chain ends on its scan_out side.
+proc serpentine {flops in_x in_y out_x} {
+    set xs {}
+    set ys {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set width [expr {max(1.0, double($x_max - $x_min))}]
+    set height [expr {max(1.0, double($y_max - $y_min))}]
+    set pitch [expr {sqrt(3.0 * $width * $height / [llength $flops])}]
+    set ideal [expr {$height / $pitch}]
+    set center_x [expr {($x_min + $x_max) / 2.0}]
+    set start_west [expr {$in_x <= $center_x}]
+    set end_west [expr {$out_x <= $center_x}]
+    set odd [expr {$start_west != $end_west}]
+    set bands [expr {max(1, int(round($ideal)))}]
+    if {$bands % 2 != $odd} {
+        if {$bands > 1 && $ideal < $bands} {
+            incr bands -1
+        } else {
+            incr bands
+        }
+    }
+    set from_south [expr {abs($in_y - $y_min) <= abs($in_y - $y_max)}]
+    set band_height [expr {$height / $bands}]
+    set keyed {}
+    foreach inst $flops x $xs y $ys {
+        set band [expr {min($bands - 1, int(($y - $y_min) / $band_height))}]
+        if {!$from_south} {
+            set band [expr {$bands - 1 - $band}]
+        }
+        set eastward [expr {($band % 2 == 0) == $start_west}]
+        lappend keyed [list $inst $band [expr {$eastward ? $x : -$x}] $y]
+    }
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    return [list [lmap item $ordered {lindex $item 0}] $bands]
+}
+
+# Build the chains of every domain
+array set chains {}
+foreach {port count first} $domain_chains {
+    set clusters [split_at_gaps $domain_flops($port) $gap]
+    if {[llength $clusters] > $count} {
+        set clusters [list $domain_flops($port)]
+    }
+    set chain $first
+    foreach cluster $clusters share [share_chains $clusters $count] {
+        set sorted [lsort -integer -decreasing -index 1 [lmap inst $cluster {list $inst [lindex [inst_center $inst] 1]}]]
+        set size [llength $sorted]
+        for {set slice 0} {$slice < $share} {incr slice} {
+            set from [expr {$slice * $size / $share}]
+            set to [expr {($slice + 1) * $size / $share - 1}]
+            set flops [lmap item [lrange $sorted $from $to] {lindex $item 0}]
+            lassign [serpentine $flops $start_x($chain) $start_y($chain) $port_x(scan_out,$chain)] order bands
+            set chains($chain) $order
+            puts "scan stitch: chain $chain on $port, [llength $order] flops in $bands bands"
+            incr chain
+        }
+    }
+}
+
+# Keep chain ends off a synchronizer's first stage
+# A flop whose D comes straight from another domain's flop is such a stage, so the nearest flop
+# before it that is not takes the end of the chain.
+proc first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+            return [expr {[clock_port $clock] ne $domain}]
+        }
+    }
+    return 0
+}
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set order $chains($chain)
+    set domain $flop_domain([[lindex $order end] getName])
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [first_stage [lindex $order $index] $domain]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "scan stitch: every flop of chain $chain is a synchronizer's first stage"
+    }
+    if {$index < [llength $order] - 1} {
+        set end [lindex $order $index]
+        set order [concat [lreplace $order $index $index] [list $end]]
+        puts "scan stitch: chain $chain ends on [$end getName] in place of a first stage"
+    }
+    set chains($chain) $order
+}
+
+# Return the output net of a flop, making one where QN is open
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Buffer each scan input at its pin
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    if {[info exists chain_input($chain)]} {
+        continue
+    }
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($port_x(scan_in,$chain))}] [expr {int($port_y(scan_in,$chain))}]
+    $buffer setPlacementStatus PLACED
+    set chain_input($chain) $net
+}
+
+# Connect each flop's SI to the previous flop's output
+set links 0
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set previous $chain_input($chain)
+    foreach inst $chains($chain) {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [output_net $block $inst]
+        incr links
+    }
+    set chain_output($chain) $previous
+}
+puts "scan stitch: $links scan inputs connected"
+
+# Drive each scan output from its chain end, through the buffer at its pin
+set ties {}
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [net_driver $port_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $chain_output($chain)
+    } else {
+        set old $port_net
+        if {$driver ne ""} {
+            $driver disconnect
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $chain_output($chain)
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation [expr {int($port_x(scan_out,$chain))}] [expr {int($port_y(scan_out,$chain))}]
+        $buffer setPlacementStatus PLACED
+    }
+    if {$old ne "NULL" && $old ne $port_net} {
+        lappend ties $old
+    }
+}
+
+# Remove the tie cells and nets that drove the open scan outputs
+# A block's chain output keeps its net, which now feeds the first flop of this level's part.
+foreach net [lsort -unique $ties] {
+    set loads 0
+    set tie ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Write the chain list for the shift simulation
+# A chain that continues a block's chain names the block, whose own list comes first.
+# Every SDFH flop has only QN, so each stage inverts and a chain of odd length inverts its pattern.
+set list_file [open $::env(LEVEL_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set line "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $chains($chain)]"
+    if {[info exists chain_block($chain)]} {
+        append line " after $chain_block($chain)"
+    }
+    puts $list_file $line
+    foreach inst $chains($chain) {
+        puts $list_file [$inst getName]
+    }
+}
+close $list_file
+puts "scan stitch: wrote $::env(LEVEL_DIR)/scan_chains.txt"
+
+# Measure the scan wiring as the sum of hops between neighbours
+set length 0.0
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set previous ""
+    foreach inst $chains($chain) {
+        set here [inst_center $inst]
+        if {$previous ne ""} {
+            set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+        }
+        set previous $here
+    }
+}
+puts [format "scan stitch: %.0f um between neighbours in all chains" [expr {$length / $units}]]
+
+# Legalize the port buffers
+detailed_placement
+
+# Buffer scan_en and the new scan nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+source $::env(FLOW_DIR)/report_cells.tcl
+report_cell_counts
+
+global_connect
+save_stage stitch
