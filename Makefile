@@ -79,7 +79,7 @@ tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-grid: $(TILE_DIR)/grid.odb
 tile-scan: $(TILE_DIR)/scan.odb
 tile-place: $(TILE_DIR)/place.odb
-tile-views: $(TILE_DIR)/resampler_tile_slow.lib $(TILE_DIR)/resampler_tile_fast.lib $(TILE_DIR)/resampler_tile_typical.lib
+tile-views: tile-routed-views
 
 $(TILE_DIR)/stamps/synth: $(TILE_RTL_FILES) constraints/resampler_tile.sdc $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
@@ -121,20 +121,9 @@ $(TILE_DIR)/stamps/place: $(TILE_DIR)/scan.odb flow/resampler_tile/place.tcl flo
 $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/place.tcl,place,$(TILE_DIR)/scan.odb,$(TILE_ENV))
 
-# Each corner's view has its own stamp and its own session
-$(TILE_DIR)/stamps/views_%: $(TILE_DIR)/place.odb flow/resampler_tile/views.tcl FORCE
-	$(call stamp,$*)
-
-$(TILE_DIR)/resampler_tile.lef: $(TILE_DIR)/resampler_tile_slow.lib ;
-
-$(TILE_DIR)/resampler_tile_slow.lib: $(TILE_DIR)/stamps/views_slow
-	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_slow,$(TILE_DIR)/place.odb,$(TILE_ENV) VIEW_CORNER=slow TIMING_VIEW=1)
-
-$(TILE_DIR)/resampler_tile_fast.lib: $(TILE_DIR)/stamps/views_fast
-	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_fast,$(TILE_DIR)/place.odb,$(TILE_FAST_ENV) VIEW_CORNER=fast TIMING_VIEW=1)
-
-$(TILE_DIR)/resampler_tile_typical.lib: $(TILE_DIR)/stamps/views_typical
-	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/views.tcl,views_typical,$(TILE_DIR)/place.odb,$(TILE_TYPICAL_ENV) VIEW_CORNER=typical TIMING_VIEW=1)
+# The tile's back end: scan chains, clock tree, routing, GDS and the routed views
+TILE_BE_DIR := $(TILE_DIR)
+include flow/tile_backend.mk
 
 # Top
 
@@ -192,6 +181,90 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
+
+# The project's own checks
+# Each reads the final databases, netlists and parasitics of both levels, and fails on a miss or a
+# missing input. The routed flow extracts one set of parasitics for each level, used at both corners.
+
+OWN_DIR := build/own_checks
+TILE_FINAL_DIR ?= $(TILE_DIR)
+TOP_FINAL_DIR ?= $(TOP_DIR)
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_DIR)/final.v
+FLAT_TILE_NETLIST ?= $(TILE_FINAL_DIR)/final.v
+FLAT_TOP_SPEF_slow ?= $(TOP_FINAL_DIR)/final.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_FINAL_DIR)/final.spef
+FLAT_TILE_SPEF_slow ?= $(TILE_FINAL_DIR)/final.spef
+FLAT_TILE_SPEF_fast ?= $(TILE_FINAL_DIR)/final.spef
+
+flat_corner_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
+
+# One session for each corner and mode
+flat-timing-%:
+	@mkdir -p $(OWN_DIR)
+	CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	LIB_FILES="$(call flat_corner_libs,$(word 1,$(subst -, ,$*)))" MACRO_LIBS="$(BANK_LIB)" \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	TOP_SPEF=$(FLAT_TOP_SPEF_$(word 1,$(subst -, ,$*))) TILE_SPEF=$(FLAT_TILE_SPEF_$(word 1,$(subst -, ,$*))) \
+	SDC_FILE=constraints/resampler.sdc REPORT_DIR=$(OWN_DIR) \
+	$(PNR_RUN) scripts/flat_timing.tcl > $(OWN_DIR)/flat_$*.log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|FAIL|note|flat timing|clock arrival|drivers without)" $(OWN_DIR)/flat_$*.log; exit $$status
+
+flat-timing: flat-timing-slow-func flat-timing-slow-shift flat-timing-fast-func flat-timing-fast-shift
+
+.PHONY: flat-timing
+
+# Gated-flop and SLVT shares and utilization, the tile first
+SHARES_TILE_LAYOUT ?= $(TILE_FINAL_DIR)/route.odb
+SHARES_TOP_LAYOUT ?= $(TOP_FINAL_DIR)/route.odb
+SHARES_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORT_DIR=$(OWN_DIR)
+
+layout-shares:
+	@mkdir -p $(OWN_DIR)
+	LEVEL=resampler_tile LAYOUT=$(SHARES_TILE_LAYOUT) MACRO_LEFS="" $(SHARES_ENV) \
+	$(PNR_RUN) scripts/layout_shares.tcl > $(OWN_DIR)/shares_tile.log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|FAIL|note|layout shares|flop clocks|cells)" $(OWN_DIR)/shares_tile.log; test $$status -eq 0
+	LEVEL=resampler LAYOUT=$(SHARES_TOP_LAYOUT) TILE_SHARES=$(OWN_DIR)/shares_resampler_tile.tsv \
+	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" $(SHARES_ENV) \
+	$(PNR_RUN) scripts/layout_shares.tcl > $(OWN_DIR)/shares_top.log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|FAIL|note|layout shares|flop clocks|cells|tiles|u_tile)" $(OWN_DIR)/shares_top.log; exit $$status
+
+.PHONY: layout-shares
+
+# Netlist and estimated SPEF of a saved database, for the checks before extraction
+VIEW_LEVEL ?= resampler
+level-views:
+	@mkdir -p $(VIEW_DIR)
+	LEVEL_DIR=$(CURDIR)/$(VIEW_DIR) DESIGN=$(VIEW_LEVEL) START_DB=$(CURDIR)/$(VIEW_DB) VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
+	$(if $(filter resampler,$(VIEW_LEVEL)),$(TOP_ENV),$(TILE_ENV)) $(PNR_RUN) scripts/level_views.tcl > $(VIEW_DIR)/$(VIEW_LEVEL)_views.log 2>&1 \
+	|| { tail -20 $(VIEW_DIR)/$(VIEW_LEVEL)_views.log; exit 1; }
+
+.PHONY: level-views
+
+# Static IR drop at the typical corner, the tile first, since the top takes its power and drop
+IR_TILE_DB ?= $(TILE_FINAL_DIR)/route.odb
+IR_TOP_DB ?= $(TOP_FINAL_DIR)/route.odb
+TOP_TYPICAL_ENV = $(subst resampler_tile_slow.lib,resampler_tile_typical.lib,$(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TOP_ENV)))
+
+# The top runs even when the tile fails, so that both figures are seen.
+ir-drop:
+	@mkdir -p $(OWN_DIR)
+	LEVEL_DIR=$(CURDIR)/$(OWN_DIR) DESIGN=resampler_tile START_DB=$(CURDIR)/$(IR_TILE_DB) REPORT_DIR=$(OWN_DIR) \
+	$(TILE_TYPICAL_ENV) $(PNR_RUN) scripts/ir_drop.tcl > $(OWN_DIR)/ir_tile.log 2>&1; tile=$$?; \
+	grep -E "^(FIGURE|FAIL|note|ir drop|supply|power|VDD|VSS|M[89])" $(OWN_DIR)/ir_tile.log; \
+	LEVEL_DIR=$(CURDIR)/$(OWN_DIR) DESIGN=resampler START_DB=$(CURDIR)/$(IR_TOP_DB) REPORT_DIR=$(OWN_DIR) \
+	TILE_IR=$(OWN_DIR)/ir_resampler_tile.tsv $(TOP_TYPICAL_ENV) $(PNR_RUN) scripts/ir_drop.tcl > $(OWN_DIR)/ir_top.log 2>&1; top=$$?; \
+	grep -E "^(FIGURE|FAIL|note|ir drop|supply|power|tiles|VDD|VSS|M[89])" $(OWN_DIR)/ir_top.log; \
+	test $$tile -eq 0 && test $$top -eq 0
+
+.PHONY: ir-drop
+
+# Idle and partial-load power ratios from gate-level activity of both levels
+POWER_ARGS ?= --top $(TOP_FINAL_DIR)/final.v --top-spef $(TOP_FINAL_DIR)/final.spef --tile $(TILE_FINAL_DIR)/final.v --tile-spef $(TILE_FINAL_DIR)/final.spef
+
+power-ratios:
+	scripts/power_ratios.sh $(POWER_ARGS) --out build/power
+
+.PHONY: power-ratios
 
 # Checks
 
