@@ -2,3 +2,8 @@
 
 # Keep the normal effort, so that runs repeat at a fixed cost
 set_effort normal
+
+# Keep registers where their wires put them in timing-driven global placement
+# Spreading registers along long late paths carried the lane position and clock-gate registers of
+# the west band across the tile column to the east band.
+set ::global_placement_options {-skip_register_spreading}
