@@ -208,7 +208,7 @@ module resampler
 
   tile_clock_control u_tile_clock (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(tile_reset),
     .test_mode,
     .feeder_valid,
     .tile_clock

@@ -4,7 +4,7 @@ module tile_clock_control
   import resampler_pkg::*;
 (
   input  logic clk,
-  input  logic reset,
+  input  logic [TILES-1:0] reset,
   input  logic test_mode,
   input  logic [SAMPLES-1:0] feeder_valid,
   output logic [TILES-1:0] tile_clock
@@ -19,13 +19,13 @@ module tile_clock_control
     assign busy = |feeder_valid[t*LANES_PER_TILE +: LANES_PER_TILE];
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (reset[t])
         hold <= '0;
       else
         hold <= {hold[TILE_STAGES-1:0], busy};
     end
 
-    assign enable = busy || (|hold) || reset;
+    assign enable = busy || (|hold) || reset[t];
 
     clock_gate u_gate (
       .clk,

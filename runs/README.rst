@@ -79,3 +79,33 @@ columns stay empty until a level is routed.
      - not run
      - 91,094
      - 62.3% at floorplan, 80.0% placed
+   * - L = 5, positions per group (run 2)
+     - resampler
+     - placement
+     - -222.0
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 91,622
+     - 62.0% at floorplan, 75.3% placed
+   * - L = 5, clock channel cut (run 14)
+     - resampler
+     - placement
+     - -243.6
+     - -83,588
+     - not run
+     - not run
+     - not run
+     - 91,883
+     - 61.7% at floorplan, 75.4% placed
+   * - L = 5 routed tile
+     - resampler_tile
+     - detailed routing, extracted
+     - +12.0 (sign-off +10.0)
+     - 0
+     - +18.9 slow, +7.9 fast (sign-off)
+     - none over raw capacity
+     - 0
+     - 34,277 and 52,878 fillers
+     - 68% at floorplan

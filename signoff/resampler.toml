@@ -28,7 +28,7 @@ gds = "build/resampler_tile/final.gds"
 lib = { slow = "build/resampler_tile/resampler_tile_slow.lib", fast = "build/resampler_tile/resampler_tile_fast.lib", typical = "build/resampler_tile/resampler_tile_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain flops after the floorplan, the chains are stitched after placement, and the inferred clock gates take test_mode on their test enable in the layout"

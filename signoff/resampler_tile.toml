@@ -17,10 +17,10 @@ sdc = ["constraints/resampler_tile.sdc"]
 vars = { mode = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain flops after the floorplan, the chains are stitched after placement, and the inferred clock gates take test_mode on their test enable in the layout"
 
 # Port budgets of the tile's own SDC, which the top's feeder and rotator registers set
 [[timing.port]]

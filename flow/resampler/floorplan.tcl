@@ -212,30 +212,47 @@ foreach inst [$block getInsts] {
 # Route signals on M2 to M7
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Place taps and end caps, with 2 um halos round the macros
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
-
-# Keep cells out of the clock channel
-# The halos leave no rows in the plain channels, but the clock channel keeps some. Cells there sit far
-# from both bands and pull feeder registers away from their tiles, so the channel is blocked and its
-# taps are removed. Its M2 to M6 tracks carry the trunk and the control nets from west to east.
+# Cut the rows out of the clock channel
+# The halos leave no rows in the plain channels, but the clock channel keeps some. Cells there would
+# sit far from both bands and pull feeder registers away from their tiles, and the rows would get
+# no taps, so the rows are cut back to the bands and the channel is blocked. Its M2 to M6 tracks
+# carry the trunk and the control nets from west to east.
 set channel_bottom [expr {round(([tile_y 4] + $tile_height) * $units)}]
 set channel_top [expr {round([tile_y 3] * $units)}]
 set channel_left [expr {round(($tile_x - $halo) * $units)}]
 set channel_right [expr {round(($tile_x + $tile_width + $halo) * $units)}]
-odb::dbBlockage_create $block $channel_left $channel_bottom $channel_right $channel_top
-set removed 0
-foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] > $channel_left && [$box xMin] < $channel_right && [$box yMax] > $channel_bottom && [$box yMin] < $channel_top} {
-        odb::dbInst_destroy $inst
-        incr removed
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+        lappend channel_rows $row
     }
 }
-puts "top clock channel: $removed taps removed"
+foreach row $channel_rows {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($channel_left - $left) / $spacing}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_start [expr {$left + (($channel_right - $left + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($right - $east_start) / $spacing}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $spacing
+    }
+}
+odb::dbBlockage_create $block $channel_left $channel_bottom $channel_right $channel_top
+puts "top clock channel: [llength $channel_rows] rows cut back to the bands"
+
+# Place taps and end caps, with 2 um halos round the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 
 # Place the ADC samples on the west edge in sample order from north to south
 set pin_top [expr {$die_height - $margin}]

@@ -7,7 +7,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Place globally against timing
-global_placement -timing_driven -density 0.70
+if {![info exists ::global_placement_options]} {
+    set ::global_placement_options {}
+}
+global_placement -timing_driven -density 0.70 {*}$::global_placement_options
 
 # Repair slew, load and fan-out
 estimate_parasitics -placement
