@@ -290,9 +290,12 @@ signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
-ci: model-test four-state signoff-function place check-floorplan signoff-early
+check-route: $(TILE_DIR)/route.odb
+	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log
 
-.PHONY: check-floorplan model-test four-state signoff-function signoff-early ci
+ci: model-test four-state signoff-function place tile-final tile-scan-shift check-route check-floorplan signoff-early
+
+.PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl
 LEVEL ?= resampler
