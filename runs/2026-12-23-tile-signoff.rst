@@ -1,0 +1,49 @@
+Tile sign-off
+=============
+
+The routed tile was signed off with ``signoff run signoff/resampler_tile.toml
+--record``, on the flow of commit 1276b3b (the tile's RTL, constraints and
+layout scripts are those of that commit, and its layout is the one that make
+builds from them at 8 threads). The verdict::
+
+  SIGNOFF PASS resampler_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+The figures of the run, written to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst over modes and corners
+     - +10.0 ps
+   * - Hold slack, worst over modes and corners
+     - +7.9 ps
+   * - Cells at synthesis
+     - 28,706
+   * - Cell area, core area, die area
+     - 4,871.9, 6,365.8 and 6,759.5 um2
+   * - Power (sign-off's own reading)
+     - 37.0 mW
+   * - Timed endpoints, exceptions
+     - 14,694 and 2
+
+Notes that the command printed:
+
+- coverage: 100% of lines and of branches by the top testbench alone.
+- mutants: 93.3% over all modules and 80.0% in control logic by the top
+  testbench alone. The tile's port bench lifts both to 100%, but only the
+  design's own bench counts at a release.
+- corners: one set of RC rules serves the slow and the fast corner.
+- power: activity from a run without cell delays, so glitch power is left out.
+- ir: static, with ideal supplies on the tile's M6 pin shapes. The drop of the
+  tile as fed from the top's mesh is the project's own drop check, which is
+  open (see ``signoff/pending``).
+
+The first full run on the same layout failed the equivalence and RTL register
+checks (3,420 of 3,450 registers): the layout ties every clock gate's test
+enable to test_mode, which the RTL's gates do not see, and the configuration
+held only scan_en at 0. With test_mode also held at 0 as a layout-inserted
+function, both checks pass. The record check had no row yet; this run wrote
+it.
