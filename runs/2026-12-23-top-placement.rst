@@ -79,8 +79,13 @@ Floorplan experiments
    * - 14
      - run 2's floorplan with the clock channel's rows cut, register
        spreading off, routed tile views
-     - **-243.6**
+     - -243.6
      - phase logic in the west band (below)
+   * - 15
+     - run 14 with the bank halos abutted, west band 37.8 um
+     - **-179.4**
+     - tile scan outputs to the top's scan ports, then tile results to the
+       rotator (-92 ps)
 
 Cutting the rows of the whole column removes the overflow room that the west
 band had used in the channels, and every way of handing that room back
@@ -108,7 +113,25 @@ inputs, which still spread beyond the west band's width. Run 14 has 91,883
 cells, 75.4% of the core with taps and macros, 61.7% at the floorplan as the
 specification defines it. The floorplan check passes.
 
-Still open: the top's placed slack misses the -37 ps goal by 207 ps. The
-next steps are a fence for the phase accumulator's loop and copies at
-mid-height, and one more register stage between the step registers and the
-threshold parts.
+Run 15
+------
+
+Abutting the banks' halos within each bank row takes the 2 um slivers of rows
+between them, which no register could use, and gives the west band 37.8 um.
+The phase accumulator then fits the band and its paths pass within 77 ps::
+
+      2  -179.4  u_tile3/scan_out -> scan_out
+     36   -91.9  u_tile6/result -> u_rotator.fine_lane
+     94   -90.4  u_tile7/result -> u_rotator.fine_lane
+     22   -76.8  u_phase.delta -> u_phase.group_delta
+     28   -73.2  u_phase.group_delta -> u_phase.position_index
+     20   -69.6  u_phase.phase -> u_phase.group_phase
+
+TNS is -11,261 ps over 89,139 cells. The worst paths run from each tile's
+scan output straight to the top's scan port, which the top's own chains take
+over once they are stitched behind the tiles' chains.
+
+Still open: the top's placed slack misses the -37 ps goal by 142 ps, by
+55 ps without the scan outputs. The tile results of u_tile6 and u_tile7 reach
+the rotator's fine stage over the south end of the east band, and the step
+copies beside the feeders wait on the phase loop's registers.

@@ -99,6 +99,16 @@ columns stay empty until a level is routed.
      - not run
      - 91,883
      - 61.7% at floorplan, 75.4% placed
+   * - L = 5, bank halos abutted (run 15)
+     - resampler
+     - placement
+     - -179.4
+     - -11,261
+     - not run
+     - not run
+     - not run
+     - 89,139
+     - 61.7% at floorplan, 75.3% placed
    * - L = 5 routed tile
      - resampler_tile
      - detailed routing, extracted

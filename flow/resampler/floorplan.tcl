@@ -115,7 +115,11 @@ foreach inst [$block getInsts] {
 set west_area $band_area(west)
 set rotator_area $band_area(rotator)
 set read_area $band_area(read)
-set column_gap 2.0
+
+# Abut the banks' halos within a bank row
+# A gap between the halos would leave slivers of rows too narrow for the registers that the banks
+# need, while the west band needs every micron it can get.
+set column_gap 0.0
 set bank_block [expr {$bank_columns * ($bank_width + 2 * $halo) + ($bank_columns - 1) * $column_gap}]
 set band_width [expr {$core_width - $tile_width - $bank_block}]
 set named_area [expr {$rotator_area + $read_area + $west_area}]
