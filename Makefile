@@ -35,6 +35,9 @@ TOP_UTILIZATION := 0.62
 # Lanes per tile, from the sizing package
 LANES_PER_TILE := $(shell sed -n 's/.*LANES_PER_TILE = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
 
+# Core scan chains of the top, from the sizing package
+CORE_SCAN_CHAINS := $(shell sed -n 's/.*CORE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
+
 # Top cell area that the tile outline plans for, in square microns, from the top's scan netlist
 TOP_CELL_AREA := 9427
 
@@ -50,7 +53,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK
 export FLOW_DIR := $(CURDIR)/flow
 export SYNTH_THREADS
 
-.PHONY: all place tile-synth tile-floorplan tile-grid tile-scan tile-place tile-views top-synth top-floorplan top-grid top-scan top-place top-picture clean FORCE
+.PHONY: top-stitch all place tile-synth tile-floorplan tile-grid tile-scan tile-place tile-views top-synth top-floorplan top-grid top-scan top-place top-picture clean FORCE
 
 all: place
 place: tile-place top-place
@@ -175,6 +178,15 @@ $(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/repor
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/place.tcl,place,$(TOP_DIR)/scan.odb,$(TOP_ENV))
 
+# Scan chains by location, the core's sixteen after the tiles' chains and one for the fabric clock
+top-stitch: $(TOP_DIR)/stitch.odb
+
+$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl FORCE
+	$(call stamp,$(CORE_SCAN_CHAINS))
+
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
+	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1")
+
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
 	$(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
@@ -293,7 +305,7 @@ signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 check-route: $(TILE_DIR)/route.odb
 	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log
 
-ci: model-test four-state signoff-function place tile-final tile-scan-shift check-route check-floorplan signoff-early
+ci: model-test four-state signoff-function place top-stitch tile-final tile-scan-shift check-route check-floorplan signoff-early
 
 .PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci
 

@@ -135,3 +135,19 @@ Still open: the top's placed slack misses the -37 ps goal by 142 ps, by
 55 ps without the scan outputs. The tile results of u_tile6 and u_tile7 reach
 the rotator's fine stage over the south end of the east band, and the step
 copies beside the feeders wait on the phase loop's registers.
+
+Top scan chains
+---------------
+
+The stitch stage after run 15 puts the top's 15,720 scan flops on sixteen
+core_clk chains behind the tiles' chains (977 or 978 flops each) and one
+ahb_hclk chain of 87 flops, and writes the chain list. Setup then reads
+-166.1 ps, now on chain ends far from their scan output ports::
+
+     12  -166.1  u_adc_input.port_sample -> scan_out
+     25  -152.4  u_phase.delta -> u_phase.group_delta
+      1  -132.7  u_tile0/scan_out -> u_adc_input.port_sample
+      1  -122.3  u_control.u_core_registers.overflow_count -> scan_out
+
+No shift simulation has run through the top's chains yet, since the shift
+script does not yet join the tiles' chain lists to the top's.
