@@ -267,6 +267,52 @@ With consecutive accepted words and eq_ready high, the first word that holds
 samples of w is taken at E16, or at E17 when only the samples of w + 1 complete
 that row. The bench figure latency_cycles counts these edges (limit 22).
 
+Floorplan
+---------
+
+The top is a 2:1 outline with three vertical regions. Data flows from west to
+east, and lane positions run from north to south in every region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width at L = 5
+     - Contents
+   * - West band
+     - 37.8 um
+     - ADC pins and port registers in sample order, sample history, phase
+       accumulator, feeder t beside tile t, registers and AHB block with the
+       south pins at its south end
+   * - Tile column
+     - 325.1 um
+     - u_tile0 (north) to u_tile7 (south) in R0, inputs west and results
+       east, plain channels of 6.21 um and an 11.61 um clock channel between
+       u_tile3 and u_tile4
+   * - East band
+     - 74.5 um
+     - rotator strip (16.7 um), the bank block of eight rows of five banks
+       (50.4 um, row r beside tile r), read side and equalizer pins
+
+The tiles stand at whole multiples of the 5.4 um strap pitch, so that every
+tile's M6 supply pins lie under the top's M8 straps. Each bank has a 2 um
+keep-out, and the keep-outs of a bank row abut, because a gap between them
+would only hold rows too narrow for the registers that the banks need.
+
+The outline follows from the utilizations. The tile core is sized so that the
+tile's scan netlist fills 68% of it, which gives a die of 325.1 x 20.8 um. The
+top die (439.6 x 219.8 um) is sized so that the top's scan netlist fills 62%
+of what the tile column, the banks with their keep-outs and the channels
+leave (16,835 um2). The band widths divide that area by the cell area of each
+band's logic. The rows between the banks count first as room for the read
+side, whose registers sit beside the banks, and the west band and the rotator
+share the rest of the width.
+
+The clock channel's rows are cut back to the bands and the channel is
+blocked, so that it carries only the trunk and the few nets from west to
+east. The plain channels keep their rows, which the west band's repair
+buffers use.
+
 Clocks, resets and modes
 ------------------------
 
