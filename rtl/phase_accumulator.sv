@@ -24,7 +24,6 @@ module phase_accumulator
   localparam int DIGITS = $clog2(SAMPLES + 1) + 1;
   localparam int SUM_BITS = STEP_BITS + 2;
   localparam int SIGNED_BITS = POSITION_BITS + 1;
-  localparam logic [POSITION_BITS-1:0] LIMIT = POSITION_BITS'(SAMPLES) << FRACTION_BITS;
 
   // Bound the step by STEP at its limit and the largest correction
   localparam longint STEP_LARGEST = (longint'(1) << FRACTION_BITS) + longint'(STEP_LIMIT) + (longint'(1) << (CORRECTION_BITS - 1)) - 1;
@@ -73,6 +72,7 @@ module phase_accumulator
   logic [SIGNED_BITS-1:0] correction_term;
   logic [TILES-1:0][PHASE_BITS-1:0] group_phase;
   logic [TILES-1:0][STEP_BITS-1:0] group_delta;
+  logic [TILES-1:0][COUNT_BITS-1:0] group_count;
   logic [SAMPLES-1:0][POSITION_BITS-1:0] position;
   logic [SAMPLES-1:0] below;
   logic [SAMPLES:FIRST_COUNT-1] in_word;
@@ -157,7 +157,7 @@ module phase_accumulator
     end
   end
 
-  // Copy the phase and step of the word beside each feeder group, which
+  // Copy the phase, step and count of the word beside each feeder group, which
   // forms its own lane positions phi + k s one edge after the loop. This
   // keeps the wide position adders off the loop's cycle and out of the
   // fan-out to the eight feeders.
@@ -166,6 +166,7 @@ module phase_accumulator
       if (word_new) begin
         group_phase[g] <= phase;
         group_delta[g] <= delta;
+        group_count[g] <= count_next;
       end
     end
   end
@@ -203,7 +204,9 @@ module phase_accumulator
     assign last = compress(second[0], second[1], WHOLE + SIGNED_BITS'(NEGATED));
     assign sum = last[0] + last[1];
     assign position[k] = sum[POSITION_BITS-1:0];
-    assign below[k] = position[k] < LIMIT;
+
+    // Mark the lanes below the word's count, which are exactly those with p_k < S
+    assign below[k] = COUNT_BITS'(k) < group_count[GROUP];
   end
 
   // Compare the phase with every threshold

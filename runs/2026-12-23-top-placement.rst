@@ -151,3 +151,29 @@ ahb_hclk chain of 87 flops, and writes the chain list. Setup then reads
 
 No shift simulation has run through the top's chains yet, since the shift
 script does not yet join the tiles' chain lists to the top's.
+
+Runs 16 and 17
+--------------
+
+Setup repair may now swap LVT cells for their SLVT twins (run 16), since the
+top used 8.4% SLVT against the 32% that the specification allows. Placement
+then reads -124.9 ps (TNS -2,419 ps, SLVT 11.2%), all of the worst on the
+tiles' scan outputs, and -78.2 ps after the stitch, on the lane valids::
+
+      9   -78.2  u_phase.group_delta -> u_phase.position_valid
+
+A lane is valid exactly when its index is below the word's count, which the
+loop already forms, so each feeder group now takes a copy of the count with
+the phase and the step, and the valids come from a compare of six bits in
+place of the sign of a 31-bit sum (run 17). After the stitch::
+
+      1   -95.0  u_adc_input.port_sample -> scan_out
+     37   -63.9  u_tile0/result -> u_rotator.fine_lane
+     20   -57.4  u_tile7/result -> u_rotator.fine_lane
+      3   -50.2  u_phase.group_phase -> u_phase.position_mu
+
+Run 17 places at -115.5 ps (TNS -2,540 ps) and stitches at -95.0 ps (TNS
+-1,850 ps). The worst functional path is -63.9 ps, 27 ps short of the goal;
+the rest are chain ends far from their scan output ports and the tiles'
+results into the rotator's fine stage. The twelve testbench runs and the
+four-state run pass on the changed RTL.

@@ -109,6 +109,26 @@ columns stay empty until a level is routed.
      - not run
      - 89,139
      - 61.7% at floorplan, 75.3% placed
+   * - L = 5, SLVT repair (run 16)
+     - resampler
+     - placement
+     - -124.9
+     - -2,419
+     - not run
+     - not run
+     - not run
+     - 89,356
+     - 61.7% at floorplan
+   * - L = 5, valids from the count (run 17)
+     - resampler
+     - placement, scan stitch
+     - -115.5, -95.0 after the stitch
+     - -2,540, -1,850
+     - not run
+     - not run
+     - not run
+     - 90,111
+     - 61.7% at floorplan
    * - L = 5 routed tile
      - resampler_tile
      - detailed routing, extracted

@@ -18,8 +18,10 @@ repair_design
 detailed_placement
 
 # Repair setup on ideal clocks
+# SLVT twins may replace LVT cells on failing paths, since the top uses under a tenth of the
+# 32% that the specification allows.
 estimate_parasitics -placement
-repair_timing -setup -skip_vt_swap
+repair_timing -setup
 detailed_placement
 
 check_placement -verbose
