@@ -12,7 +12,7 @@ and the AHB-Lite registers. The sizing parameter LANES_PER_TILE is 5 (see
 
 ![Placed top](doc/images/resampler_placed.png)
 
-The picture is the placed top of run 15 in `runs/2026-12-23-top-placement.rst`
+The picture is the placed top of run 17 in `runs/2026-12-23-top-placement.rst`
 (tiles in the middle column, banks in the east band, ADC pins west, equalizer
 pins east).
 
@@ -26,27 +26,27 @@ stands in `signoff/pending`. The RTL is not frozen yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL, commit 3a27aa8 |
-| Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL, commit 3a27aa8 |
-| Testbench, 12 runs | all pass | 12 of 12 in Verilator and the four-state simulator | commit 3a27aa8 |
-| Four-state run after reset | no unknown control output | pass (3 seeds) | `scripts/four_state.sh`, commit 65276d5 |
+| Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL, commit 3214397 |
+| Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL, commit 3214397 |
+| Testbench, 12 runs | all pass | 12 of 12 in Verilator and the four-state simulator | commit 3214397 |
+| Four-state run after reset | no unknown control output | pass (3 seeds) | `scripts/four_state.sh`, commit 3214397 |
 | Coverage, lines and branches | 90% | top 100% and 99.5%, tile 100% and 100% | sign-off coverage check, commit 65276d5 and tile sign-off |
 | Mutants, all and control | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 16 of 20 | sign-off mutant check, commit 65276d5 |
 | Tile routed setup and hold, slow and fast corners | no negative slack | +10.0 ps and +7.9 ps | tile sign-off, commit 1276b3b |
 | Tile clock insertion and skew | 250 ps budget | 210 ps, 33 ps skew | tile sign-off |
 | Tile router DRC, unrouted nets, LVS | none | 0, 0, LVS pass | tile sign-off |
-| Top placed setup slack, slow corner | at least -37 ps (5%) | **-179.4 ps (open)**, -91.9 ps without the tile scan outputs | run 15, commit b35b81b |
+| Top placed setup slack, slow corner | at least -37 ps (5%) | **-115.5 ps (open)**, -95.0 ps after the scan stitch, worst functional path -63.9 ps | run 17, commit 3214397 |
 | Top utilization at floorplan | 62% | 61.7% | floorplan check, run 15 |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan check |
-| SLVT share | at most 32% | 10.8% over both levels (routed tile, placed top) | `scripts/layout_shares.tcl` |
-| Gated flops | at least 95% | 98.8% over both levels (routed tile, placed top) | `scripts/layout_shares.tcl` |
+| SLVT share | at most 32% | 10.8% over both levels on the routed tile and an earlier placed top (runs/2026-12-23-own-checks.rst); the run 17 top has 9.9% of its cells in SLVT | `scripts/layout_shares.tcl`, placement report |
+| Gated flops | at least 95% | 98.8% over both levels on the routed tile and an earlier placed top (runs/2026-12-23-own-checks.rst) | `scripts/layout_shares.tcl` |
 | Idle and partial-load power | 14% and 82% | 0.6% and 79.1% on the placed netlists (estimate, no clock tree) | `scripts/power_ratios.sh`, runs/2026-12-23-power.rst |
 | Clock insertion and skew across levels | 650 ps and 120 ps | not measured (no top clock tree) | |
 | Static IR drop | 2.5% (0.8% tile, 1.7% top) | **fails** on the placed top at default activity (15.0% VDD, 29.8% VSS) | `scripts/ir_drop.tcl`, runs/2026-12-23-own-checks.rst |
 
 Open work, in order: the top's placed setup slack (the tiles' results into
-the rotator's fine stage, the step copies beside the feeders, and chain ends
-far from their scan output ports), the top's clock tree with the banks
+the rotator's fine stage, the position adders beside the feeders, and chain
+ends far from their scan output ports), the top's clock tree with the banks
 clocked early, routing and GDS, the flat timing and drop checks on the routed
 top, the power ratios on the routed netlists, the top's scan shift
 simulation, the equivalence proof in CI, and the RTL freeze.
