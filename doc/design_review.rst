@@ -140,7 +140,12 @@ run is in the README and in ``runs/``.
      - Both handshakes send from holding registers that no reset clears,
        reloaded only while the handshake is idle and after the receiving
        half has been reset.
-     - test=fabric_reset (reset in each cycle of a transfer), test=core_reset
+     - Every run checks, at each capture of either handshake, that the held
+       data is the same as at the receiver's previous edge
+       (``tb/handshake_hold_check.sv``). test=fabric_reset puts the fabric
+       reset in each cycle of a register transfer; test=core_reset puts the
+       core reset at each core_clk edge of a status transfer. A sender whose
+       reset clears its held data fails test=core_reset on that check.
    * - DR19
      - serious
      - Clearing and setting CONTROL.enable had two readings (mask the input,
