@@ -49,6 +49,11 @@ SDC_HELPER_DIR := /opt/signoff
 TILE_DIR := build/resampler_tile
 TOP_DIR := build/resampler
 
+# What every layout stage reads besides its own script and database: the constraints, the shared
+# loading script, the router's settings and, at the top, the tile's slow timing view
+TILE_STAGE_INPUTS := constraints/resampler_tile.sdc flow/load.tcl $(PNR_HOOKS)
+TOP_STAGE_INPUTS := constraints/resampler.sdc flow/load.tcl $(PNR_HOOKS) $(TILE_DIR)/resampler_tile_slow.lib
+
 export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION LANES_PER_TILE
 export FLOW_DIR := $(CURDIR)/flow
 export SYNTH_THREADS
@@ -100,25 +105,25 @@ TILE_ENV = NETLIST=$(CURDIR)/$(TILE_DIR)/synth/resampler_tile.v SDC_FILE=$(CURDI
 TILE_FAST_ENV = $(subst $(SLOW_LIBS),$(FAST_LIBS),$(TILE_ENV))
 TILE_TYPICAL_ENV = $(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TILE_ENV))
 
-$(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl FORCE
+$(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TOP_UTILIZATION) $(LANES_PER_TILE))
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/floorplan.tcl,floorplan,,$(TILE_ENV))
 
-$(TILE_DIR)/stamps/grid: $(TILE_DIR)/floorplan.odb flow/resampler_tile/grid.tcl FORCE
+$(TILE_DIR)/stamps/grid: $(TILE_DIR)/floorplan.odb flow/resampler_tile/grid.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_DIR)/grid.odb: $(TILE_DIR)/stamps/grid
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/grid.tcl,grid,$(TILE_DIR)/floorplan.odb,$(TILE_ENV))
 
-$(TILE_DIR)/stamps/scan: $(TILE_DIR)/grid.odb flow/scan_swap.tcl FORCE
+$(TILE_DIR)/stamps/scan: $(TILE_DIR)/grid.odb flow/scan_swap.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_DIR)/scan.odb: $(TILE_DIR)/stamps/scan
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/scan_swap.tcl,scan,$(TILE_DIR)/grid.odb,$(TILE_ENV))
 
-$(TILE_DIR)/stamps/place: $(TILE_DIR)/scan.odb flow/resampler_tile/place.tcl flow/report_cells.tcl FORCE
+$(TILE_DIR)/stamps/place: $(TILE_DIR)/scan.odb flow/resampler_tile/place.tcl flow/report_cells.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
@@ -127,6 +132,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 # The tile's back end: scan chains, clock tree, routing, GDS and the routed views
 TILE_BE_DIR := $(TILE_DIR)
 include flow/tile_backend.mk
+include flow/top_backend.mk
 
 # Top
 
@@ -154,25 +160,25 @@ TOP_ENV = NETLIST=$(CURDIR)/$(TOP_DIR)/synth/resampler.v SDC_FILE=$(CURDIR)/cons
 	LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="$(addprefix $(CURDIR)/,$(TILE_DIR)/resampler_tile_slow.lib) $(BANK_LIB)" \
 	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" SCAN_EXCLUDE="*_sync.meta* *_sync.q*"
 
-$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl FORCE
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$(TOP_UTILIZATION))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_ENV))
 
-$(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl FORCE
+$(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/grid.odb: $(TOP_DIR)/stamps/grid
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/grid.tcl,grid,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
 
-$(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl FORCE
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
 	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_swap.tcl,scan,$(TOP_DIR)/grid.odb,$(TOP_ENV))
 
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/report_cells.tcl FORCE
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/report_cells.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
@@ -181,7 +187,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 # Scan chains by location, the core's sixteen after the tiles' chains and one for the fabric clock
 top-stitch: $(TOP_DIR)/stitch.odb
 
-$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl FORCE
+$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$(CORE_SCAN_CHAINS))
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
@@ -309,11 +315,11 @@ ci: model-test four-state signoff-function place top-stitch tile-final tile-scan
 
 .PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci
 
-# Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl
+# Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl [CORNER=fast]
 LEVEL ?= resampler
 STAGE ?= place
 run-script:
 	LEVEL_DIR=$(CURDIR)/build/$(LEVEL) DESIGN=$(LEVEL) START_DB=$(CURDIR)/build/$(LEVEL)/$(STAGE).odb \
-	$(if $(filter resampler,$(LEVEL)),$(TOP_ENV),$(TILE_ENV)) $(PNR_RUN) $(SCRIPT)
+	$(if $(filter resampler,$(LEVEL)),$(if $(filter fast,$(CORNER)),$(TOP_FAST_ENV),$(TOP_ENV)),$(if $(filter fast,$(CORNER)),$(TILE_BE_FAST_ENV),$(TILE_ENV))) $(PNR_RUN) $(SCRIPT)
 
 .PHONY: run-script

@@ -84,18 +84,32 @@ if {$mode eq "shift"} {
     set_output_delay {*}$fabric -max 1250 $ahb_outputs
     set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-    # Core reset and scan ports at half the period
-    set half_inputs [get_ports {core_rst_n scan_in[*]}]
-    set_input_delay {*}$core -max [expr {0.5 * $core_period}] $half_inputs
-    set_input_delay {*}$core -min 0 $half_inputs
-    set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
-    set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+    # Core reset and scan ports at half the period of their own clock
+    # The last chain holds the fabric clock's registers, so its ports take the fabric clock.
+    set_input_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+    set scan_port_count [llength [get_ports -quiet {scan_in[*]}]]
+    for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
+        if {$scan_index == $scan_port_count - 1} {
+            set scan_clock $fabric
+            set scan_period $fabric_period
+        } else {
+            set scan_clock $core
+            set scan_period $core_period
+        }
+        set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_in\[$scan_index\]"]
+        set_input_delay {*}$scan_clock -min 0 [get_ports "scan_in\[$scan_index\]"]
+        set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_out\[$scan_index\]"]
+        set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$scan_index\]"]
+    }
 }
 
 # Crossings
 # core_rst_n is asynchronous and enters the two-flop core reset synchronizer, so its path
-# is bounded to one core period from the pin and has no hold check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
+# is bounded to one core period and has no hold check. Its input budget is referenced to a
+# register clock pin at the tree's mean arrival, so the launch already holds the tree's latency,
+# and the capture clock's latency counts too: the bound is then one period behind the pin budget.
+set_max_delay 740.7 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Fabric to core: register requests, held register data and the registered fabric reset pass

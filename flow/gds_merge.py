@@ -55,7 +55,9 @@ def main():
         return 1
 
     # Write the top cell and what it places, without the libraries' unused cells
+    # Dates are left out, so that the same layout always gives the same file.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.output, save)
     print(f"wrote {args.output}: {len(abstract)} cell types from the libraries")

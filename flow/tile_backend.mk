@@ -15,7 +15,7 @@ tile-final: $(TILE_BE_DIR)/final.gds
 tile-routed-views: $(TILE_VIEW_DIR)/resampler_tile_slow.lib $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TILE_VIEW_DIR)/resampler_tile_typical.lib
 
 # Scan chains by location
-$(TILE_BE_DIR)/stamps/stitch: $(TILE_BE_DIR)/place.odb flow/scan_stitch.tcl FORCE
+$(TILE_BE_DIR)/stamps/stitch: $(TILE_BE_DIR)/place.odb flow/scan_stitch.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,$(TILE_SCAN_CHAINS))
 
 $(TILE_BE_DIR)/stitch.odb: $(TILE_BE_DIR)/stamps/stitch
@@ -23,26 +23,26 @@ $(TILE_BE_DIR)/stitch.odb: $(TILE_BE_DIR)/stamps/stitch
 
 # Clock tree at the slow corner, hold at the fast one, then setup again at the slow one
 # Each corner runs in a session of its own, so that no view mixes the two.
-$(TILE_BE_DIR)/stamps/tree: $(TILE_BE_DIR)/stitch.odb flow/resampler_tile/cts.tcl FORCE
+$(TILE_BE_DIR)/stamps/tree: $(TILE_BE_DIR)/stitch.odb flow/resampler_tile/cts.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,tree)
 
 $(TILE_BE_DIR)/tree.odb: $(TILE_BE_DIR)/stamps/tree
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,tree,$(TILE_BE_DIR)/stitch.odb,$(TILE_BE_ENV) CTS_STEP=tree)
 
-$(TILE_BE_DIR)/stamps/hold: $(TILE_BE_DIR)/tree.odb flow/resampler_tile/cts.tcl FORCE
+$(TILE_BE_DIR)/stamps/hold: $(TILE_BE_DIR)/tree.odb flow/resampler_tile/cts.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,hold)
 
 $(TILE_BE_DIR)/hold.odb: $(TILE_BE_DIR)/stamps/hold
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,hold,$(TILE_BE_DIR)/tree.odb,$(TILE_BE_FAST_ENV) CTS_STEP=hold)
 
-$(TILE_BE_DIR)/stamps/cts: $(TILE_BE_DIR)/hold.odb flow/resampler_tile/cts.tcl FORCE
+$(TILE_BE_DIR)/stamps/cts: $(TILE_BE_DIR)/hold.odb flow/resampler_tile/cts.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,setup)
 
 $(TILE_BE_DIR)/cts.odb: $(TILE_BE_DIR)/stamps/cts
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,cts,$(TILE_BE_DIR)/hold.odb,$(TILE_BE_ENV) CTS_STEP=setup)
 
 # Routing, with the extracted timing of the routed tile
-$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl FORCE
+$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_BE_DIR)/route.odb: $(TILE_BE_DIR)/stamps/route
@@ -62,7 +62,7 @@ $(TILE_BE_DIR)/final.gds: $(TILE_BE_DIR)/final.def flow/gds_merge.py
 	@tail -1 $(TILE_BE_DIR)/logs/gds.log
 
 # Abstract and timing views of the routed tile, one session for each corner
-$(TILE_BE_DIR)/stamps/routed_views_%: $(TILE_BE_DIR)/route.odb $(TILE_BE_DIR)/final.spef flow/resampler_tile/views.tcl FORCE
+$(TILE_BE_DIR)/stamps/routed_views_%: $(TILE_BE_DIR)/route.odb $(TILE_BE_DIR)/final.spef flow/resampler_tile/views.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,$*)
 
 $(TILE_VIEW_DIR)/resampler_tile.lef: $(TILE_VIEW_DIR)/resampler_tile_slow.lib ;

@@ -1,0 +1,46 @@
+# Detailed routing, fill and extraction of a level, after its global routing
+
+# Route in detail
+detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+set antennas [check_antennas]
+puts "antenna violations after detailed routing: $antennas"
+
+# Count the cells before fill
+report_design_area
+source $::env(FLOW_DIR)/report_cells.tcl
+report_cell_counts
+
+# Fill the gaps in the rows
+# Decap cells are left out, since after routing their M1 can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Count the signal nets that have pins but no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "unrouted nets: $unrouted"
+
+# Save the routed level before extraction, which drops the router's patches
+save_stage route
+write_def $::env(LEVEL_DIR)/final.def
+write_verilog $::env(LEVEL_DIR)/final.v
+
+# Extract with the platform's rules and time the routed level
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/final.spef
+read_spef $::env(LEVEL_DIR)/final.spef
+report_clock_latency
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

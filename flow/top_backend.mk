@@ -1,0 +1,56 @@
+# Top back end
+
+TOP_FAST_ENV = $(subst resampler_tile_slow.lib,resampler_tile_fast.lib,$(subst $(SLOW_LIBS),$(FAST_LIBS),$(TOP_ENV)))
+TOP_TYPICAL_ENV = $(subst resampler_tile_slow.lib,resampler_tile_typical.lib,$(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TOP_ENV)))
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.gds
+
+# Clock trees at the slow corner, hold at the fast one, then setup again at the slow one
+# Each corner runs in a session of its own, with the tile's view of that corner.
+$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,tree)
+
+$(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,tree,$(TOP_DIR)/stitch.odb,$(TOP_ENV) CTS_STEP=tree)
+
+$(TOP_DIR)/stamps/hold: $(TOP_DIR)/tree.odb $(TILE_VIEW_DIR)/resampler_tile_fast.lib flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,hold)
+
+$(TOP_DIR)/hold.odb: $(TOP_DIR)/stamps/hold
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) CTS_STEP=hold)
+
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/hold.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,setup)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,cts,$(TOP_DIR)/hold.odb,$(TOP_ENV) CTS_STEP=setup)
+
+# Global routing, judged before the detailed routing starts
+$(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl flow/global_route.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,)
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/global_route.tcl,global_route,$(TOP_DIR)/cts.odb,$(TOP_ENV))
+
+# Detailed routing, with the extracted timing of the routed top
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
+
+# Layout with the cells', the tile's and the banks' own layouts
+# The bank macro ships with no layout, so its instances stay empty in the GDS.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_BE_DIR)/final.gds flow/gds_merge.py
+	@echo "merging the GDS of resampler"
+	$(GDS_PYTHON) flow/gds_merge.py --def $(TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(BANK_LEF) $(TILE_VIEW_DIR)/resampler_tile.lef \
+	--gds $(CELL_GDS) $(TILE_BE_DIR)/final.gds --allow-empty 'fakeregfile_.*' --output $@ \
+	> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
