@@ -43,4 +43,9 @@ module handshake_receiver #(
     end
   end
 
+  // Check that the held data stood still for a period before its capture
+  // A change nearer the capturing edge would reach a real flop inside its setup window.
+  held_data_settled: assert property (@(posedge clk) capture |-> $stable(held_data))
+    else $error("handshake data changed within a period of its capture");
+
 endmodule
