@@ -30,11 +30,14 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,cts,$(TOP_DIR)/hold.odb,$(TOP_ENV) CTS_STEP=setup)
 
 # Global routing, judged before the detailed routing starts
-$(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl flow/global_route.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,)
+# ROUTE_OVERFLOW=1 lets a first pass go on with overflow, to see the detailed router's faults.
+ROUTE_OVERFLOW ?= 0
+
+$(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_OVERFLOW))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/global_route.tcl,global_route,$(TOP_DIR)/cts.odb,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/global_route.tcl,global_route,$(TOP_DIR)/cts.odb,$(TOP_ENV) ROUTE_OVERFLOW=$(ROUTE_OVERFLOW))
 
 # Detailed routing, with the extracted timing of the routed top
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl $(TOP_STAGE_INPUTS) FORCE

@@ -37,14 +37,7 @@ proc mean_arrival {pins} {
 
 # Report the arrivals at the core registers, the tiles' clock pins and the banks
 proc report_arrivals {} {
-    set flop_pins {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match *DFF* $master] || [string match SDF* $master]} {
-            lappend flop_pins $pin
-        }
-    }
-    lassign [mean_arrival $flop_pins] count mean low high
+    lassign [register_arrivals] count mean low high
     puts [format "core registers: %d pins, mean %.1f ps, min %.1f, max %.1f" $count $mean $low $high]
     lassign [mean_arrival [get_pins u_tile*/clk]] count tile_mean tile_low tile_high
     puts [format "tile clock pins: %d pins, mean %.1f ps, min %.1f, max %.1f" $count $tile_mean $tile_low $tile_high]
@@ -113,8 +106,7 @@ proc bank_pins_of {copy} {
 }
 
 # The register tree's buffer output nearest in time to a target arrival, within reach of a place
-# Taps further away put a long unbuffered wire on the tree: one on the root net slowed every
-# register by 100 ps.
+# A tap on the root net, far from the banks, slowed every register by 100 ps.
 proc clock_tap {target location} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -128,7 +120,7 @@ proc clock_tap {target location} {
         }
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix / double($units) - $x) + abs($iy / double($units) - $y)}]
-        if {$distance > 80.0} {
+        if {$distance > 300.0} {
             continue
         }
         set time [lindex [mean_arrival [get_pins [string map {[ \\[ ] \\]} $name]/Y]] 1]
@@ -248,26 +240,39 @@ switch $step {
         detailed_placement
 
         # Feed each copy from the register tree at the point that puts its banks on target
+        # A repeater beside the chosen tree buffer drives the wire to the copy, so that the tap
+        # may lie well away from the banks without loading the tree.
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
         set register_mean [lindex [register_arrivals] 1]
+        set gate_index 0
         foreach entry $bank_gates {
             lassign $entry copy location count
-            set clock_pin [$copy findITerm CLK]
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "bank_clock_repeater_$gate_index"]
+            set repeated [odb::dbNet_create $block "bank_clock_repeated_$gate_index"]
+            $repeated setSigType CLOCK
+            [$repeater findITerm Y] connect $repeated
+            [$copy findITerm CLK] connect $repeated
             set offset 200.0
             for {set round 0} {$round < 4} {incr round} {
                 set tap [clock_tap [expr {$register_mean - $bank_lead - $offset}] $location]
                 if {$tap eq ""} {
                     error "no register tree buffer within reach of [$copy getName]"
                 }
-                set current [$clock_pin getNet]
-                if {$current ne "NULL"} {
-                    $clock_pin disconnect
+                set input [$repeater findITerm A]
+                if {[$input getNet] ne "NULL"} {
+                    $input disconnect
                 }
-                $clock_pin connect [$block findNet $tap]
+                $input connect [$block findNet $tap]
+                foreach iterm [[$block findNet $tap] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lassign [[$iterm getInst] getLocation] x y
+                        $repeater setLocation $x $y
+                        $repeater setPlacementStatus PLACED
+                    }
+                }
                 estimate_parasitics -placement
                 set tap_time [net_arrival $tap]
-                set gated_name [[[$copy findITerm GCLK] getNet] getName]
                 set bank_time [lindex [mean_arrival [bank_pins_of $copy]] 1]
                 set offset [expr {$bank_time - $tap_time}]
                 puts [format "bank clock gate %s on %s (%.1f ps): banks at %.1f ps, %.1f ps before the registers" \
@@ -276,6 +281,7 @@ switch $step {
                     break
                 }
             }
+            incr gate_index
         }
         set_propagated_clock [all_clocks]
         detailed_placement
@@ -313,8 +319,10 @@ switch $step {
         report_tns -min
 
         # Repair hold at the fast corner
-        # The 10 ps margin covers the difference to flat timing across both levels.
-        repair_timing -hold -hold_margin 10
+        # The tile keeps 10 ps for flat timing across both levels, so 5 ps serves here, where the
+        # hold buffers crowd the routing east of the tiles. The delay cells stay barred: with them
+        # hold took 10,500 cells in place of 18,700, but setup repair then ended 110 ps short.
+        repair_timing -hold -hold_margin 5
         detailed_placement
         estimate_parasitics -placement
         report_worst_slack -min

@@ -195,7 +195,7 @@ proc tile_y {t} {
     return $y
 }
 for {set t 0} {$t < 8} {incr t} {
-    place_macro -macro_name u_tile$t -location [list $tile_x [tile_y $t]] -orientation R0 -exact
+    place_macro -macro_name u_tile$t -location [list $tile_x [tile_y $t]] -orientation R0
 }
 
 # Place the banks in eight rows beside their tiles

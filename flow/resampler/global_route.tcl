@@ -5,5 +5,31 @@ source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-source $::env(FLOW_DIR)/global_route.tcl
+# Route globally, with room kept on M2 for pin access
+# Above M2 the top needs nearly every track east of the tiles, where the bank pins, the rotator and
+# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.05
+# A first pass may go on with overflow, to see the detailed router's faults, when the make
+# variable ROUTE_OVERFLOW is 1; the faults are then listed as misses.
+if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW) eq "1"} {
+    global_route -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -verbose -allow_congestion
+} else {
+    global_route -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -verbose
+}
+
+# Judge the global routes' timing
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+
+# Check antennas on the global routes
+# The kit's technology LEF states no antenna rules, so both checks must come out at zero.
+set antennas [check_antennas]
+puts "antenna violations after global routing: $antennas"
+repair_antennas
+
 save_stage global_route
