@@ -1,7 +1,13 @@
 # Detailed routing, fill and extraction of a level, after its global routing
 
 # Route in detail
-detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+# A first pass on a global route with overflow gets a time limit, ROUTE_TIME_LIMIT seconds, and
+# leaves its violations for the report.
+if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} {
+    detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+} else {
+    detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+}
 set antennas [check_antennas]
 puts "antenna violations after detailed routing: $antennas"
 

@@ -3,19 +3,28 @@
 TOP_FAST_ENV = $(subst resampler_tile_slow.lib,resampler_tile_fast.lib,$(subst $(SLOW_LIBS),$(FAST_LIBS),$(TOP_ENV)))
 TOP_TYPICAL_ENV = $(subst resampler_tile_slow.lib,resampler_tile_typical.lib,$(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TOP_ENV)))
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-scan-shift
 
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.gds
 
+# The banks' view for the tree builder, with their lead on the registers as insertion
+BANK_LEAD_NS := 0.080
+BANK_TREE_LIB := $(TOP_DIR)/views/fakeregfile_32x46_tree.lib
+TOP_TREE_ENV = $(subst $(BANK_LIB),$(CURDIR)/$(BANK_TREE_LIB),$(TOP_ENV))
+
+$(BANK_TREE_LIB): $(BANK_LIB) flow/bank_tree_view.py
+	@mkdir -p $(@D)
+	python3 flow/bank_tree_view.py --lib $(BANK_LIB) --insertion-ns $(BANK_LEAD_NS) --output $@
+
 # Clock trees at the slow corner, hold at the fast one, then setup again at the slow one
 # Each corner runs in a session of its own, with the tile's view of that corner.
-$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl $(BANK_TREE_LIB) $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,tree)
 
 $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,tree,$(TOP_DIR)/stitch.odb,$(TOP_ENV) CTS_STEP=tree)
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,tree,$(TOP_DIR)/stitch.odb,$(TOP_TREE_ENV) CTS_STEP=tree)
 
 $(TOP_DIR)/stamps/hold: $(TOP_DIR)/tree.odb $(TILE_VIEW_DIR)/resampler_tile_fast.lib flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,hold)
@@ -30,8 +39,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,cts,$(TOP_DIR)/hold.odb,$(TOP_ENV) CTS_STEP=setup)
 
 # Global routing, judged before the detailed routing starts
-# ROUTE_OVERFLOW=1 lets a first pass go on with overflow, to see the detailed router's faults.
+# ROUTE_OVERFLOW=1 lets a first pass go on with overflow, to see the detailed router's faults, and
+# gives its detailed routing ROUTE_TIME_LIMIT seconds.
 ROUTE_OVERFLOW ?= 0
+ROUTE_TIME_LIMIT ?= 900
 
 $(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_OVERFLOW))
@@ -41,10 +52,10 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
 
 # Detailed routing, with the extracted timing of the routed top
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,)
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 
@@ -57,3 +68,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_BE_DIR)/final.gds flow/gds_mer
 	--gds $(CELL_GDS) $(TILE_BE_DIR)/final.gds --allow-empty 'fakeregfile_.*' --output $@ \
 	> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/gds.log
+
+# Scan shift simulation of the top, through the chains of every tile
+# The build takes about 6 GB of memory for the top and its eight tiles.
+top-scan-shift: $(TOP_DIR)/final.v $(TILE_BE_DIR)/final.v
+	python3 scripts/scan_shift.py --level resampler --netlist $(TOP_DIR)/final.v \
+	--chains $(TOP_DIR)/scan_chains.txt --block-netlist $(TILE_BE_DIR)/final.v \
+	--block-chains $(TILE_BE_DIR)/scan_chains.txt --work $(TOP_DIR)/scan_shift --jobs 4
