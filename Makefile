@@ -133,6 +133,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 TILE_BE_DIR := $(TILE_DIR)
 include flow/tile_backend.mk
 include flow/top_backend.mk
+include tools/equivalence.mk
 
 # Top
 
@@ -276,6 +277,15 @@ ir-drop:
 
 .PHONY: ir-drop
 
+# Supply feed points of the routed top for the sign-off configuration, from the drop check's pad model
+# The file is generated and committed, and make rewrites it whenever the routed top changes.
+signoff/resampler_feed.toml: $(TOP_DIR)/route.odb scripts/ir_drop.tcl
+	@mkdir -p $(OWN_DIR)
+	LEVEL_DIR=$(CURDIR)/$(OWN_DIR) DESIGN=resampler START_DB=$(CURDIR)/$(TOP_DIR)/route.odb REPORT_DIR=$(OWN_DIR) \
+	IR_SOURCES_TOML=$(CURDIR)/$@ $(TOP_TYPICAL_ENV) $(PNR_RUN) scripts/ir_drop.tcl > $(OWN_DIR)/feed.log 2>&1 \
+	|| { tail -20 $(OWN_DIR)/feed.log; exit 1; }
+	@grep -E "pads over|wrote" $(OWN_DIR)/feed.log
+
 # Idle and partial-load power ratios from gate-level activity of both levels
 POWER_ARGS ?= --top $(TOP_FINAL_DIR)/final.v --top-spef $(TOP_FINAL_DIR)/final.spef --tile $(TILE_FINAL_DIR)/final.v --tile-spef $(TILE_FINAL_DIR)/final.spef
 
@@ -308,12 +318,24 @@ signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
-check-route: $(TILE_DIR)/route.odb
+check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb
 	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log
+	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log
 
-ci: model-test four-state signoff-function place top-stitch tile-final tile-scan-shift check-route check-floorplan signoff-early
+ci: model-test four-state signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
 
-.PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci
+# Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml
+	@status=0; \
+	signoff run signoff/resampler_tile.toml || status=1; \
+	signoff run signoff/resampler.toml || status=1; \
+	for check in four-state tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci signoff
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl [CORNER=fast]
 LEVEL ?= resampler

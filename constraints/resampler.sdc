@@ -51,14 +51,33 @@ set_load 2 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival ahb_hclk]
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 if {$mode eq "shift"} {
-    # Scan shift, every port at half the period
-    set core_inputs [all_inputs -no_clocks]
+    # Scan shift, every port at half the period of the clock of its registers
+    # The AHB ports, and the fabric chain's scan ports below, take the fabric clock.
+    set scan_ports [get_ports -quiet {scan_in[*] scan_out[*]}]
+    set core_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[lsearch -exact [concat $ahb_inputs $scan_ports] $port] < 0} {
+            lappend core_inputs $port
+        }
+    }
+    set core_outputs {}
+    foreach port [all_outputs] {
+        if {[lsearch -exact [concat $ahb_outputs $scan_ports] $port] < 0} {
+            lappend core_outputs $port
+        }
+    }
     set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_inputs
     set_input_delay {*}$core -min 0 $core_inputs
-    set_output_delay {*}$core -max [expr {0.5 * $core_period}] [all_outputs]
-    set_output_delay {*}$core -min 0 [all_outputs]
+    set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_outputs
+    set_output_delay {*}$core -min 0 $core_outputs
+    set_input_delay {*}$fabric -max [expr {0.5 * $fabric_period}] $ahb_inputs
+    set_input_delay {*}$fabric -min 0 $ahb_inputs
+    set_output_delay {*}$fabric -max [expr {0.5 * $fabric_period}] $ahb_outputs
+    set_output_delay {*}$fabric -min 0 $ahb_outputs
 } else {
     # ADC interface
     set adc_inputs [get_ports {adc_xi[*] adc_xq[*] adc_yi[*] adc_yq[*] adc_valid}]
@@ -77,31 +96,31 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core -min 0 $eq_outputs
 
     # AHB-Lite
-    set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
     set_input_delay {*}$fabric -max 1250 $ahb_inputs
     set_input_delay {*}$fabric -min 0 $ahb_inputs
-    set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
     set_output_delay {*}$fabric -max 1250 $ahb_outputs
     set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-    # Core reset and scan ports at half the period of their own clock
-    # The last chain holds the fabric clock's registers, so its ports take the fabric clock.
+    # Core reset at half the period
     set_input_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
     set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-    set scan_port_count [llength [get_ports -quiet {scan_in[*]}]]
-    for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
-        if {$scan_index == $scan_port_count - 1} {
-            set scan_clock $fabric
-            set scan_period $fabric_period
-        } else {
-            set scan_clock $core
-            set scan_period $core_period
-        }
-        set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_in\[$scan_index\]"]
-        set_input_delay {*}$scan_clock -min 0 [get_ports "scan_in\[$scan_index\]"]
-        set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_out\[$scan_index\]"]
-        set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$scan_index\]"]
+}
+
+# Scan ports at half the period of their chain's clock
+# The last chain holds the fabric clock's registers, so its ports take the fabric clock.
+set scan_port_count [llength [get_ports -quiet {scan_in[*]}]]
+for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
+    if {$scan_index == $scan_port_count - 1} {
+        set scan_clock $fabric
+        set scan_period $fabric_period
+    } else {
+        set scan_clock $core
+        set scan_period $core_period
     }
+    set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_in\[$scan_index\]"]
+    set_input_delay {*}$scan_clock -min 0 [get_ports "scan_in\[$scan_index\]"]
+    set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] [get_ports "scan_out\[$scan_index\]"]
+    set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$scan_index\]"]
 }
 
 # Crossings

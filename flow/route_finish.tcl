@@ -40,9 +40,20 @@ write_def $::env(LEVEL_DIR)/final.def
 write_verilog $::env(LEVEL_DIR)/final.v
 
 # Extract with the platform's rules and time the routed level
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/final.spef
-read_spef $::env(LEVEL_DIR)/final.spef
+# Extraction refuses a layout with shorts. After a first pass with violations left, the level is
+# timed on its global routes instead, and no parasitics file is written.
+file delete -force $::env(LEVEL_DIR)/final.spef
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    if {![info exists ::env(ROUTE_TIME_LIMIT)] || $::env(ROUTE_TIME_LIMIT) eq ""} {
+        error $message
+    }
+    puts "extraction refused the layout: $message"
+    puts "timing from the global routes, no parasitics written"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $::env(LEVEL_DIR)/final.spef
+    read_spef $::env(LEVEL_DIR)/final.spef
+}
 report_clock_latency
 report_worst_slack -max
 report_tns

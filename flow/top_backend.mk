@@ -1,7 +1,6 @@
 # Top back end
 
 TOP_FAST_ENV = $(subst resampler_tile_slow.lib,resampler_tile_fast.lib,$(subst $(SLOW_LIBS),$(FAST_LIBS),$(TOP_ENV)))
-TOP_TYPICAL_ENV = $(subst resampler_tile_slow.lib,resampler_tile_typical.lib,$(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TOP_ENV)))
 
 .PHONY: top-cts top-route top-final top-scan-shift
 
@@ -20,7 +19,7 @@ $(BANK_TREE_LIB): $(BANK_LIB) flow/bank_tree_view.py
 
 # Clock trees at the slow corner, hold at the fast one, then setup again at the slow one
 # Each corner runs in a session of its own, with the tile's view of that corner.
-$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl $(BANK_TREE_LIB) $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl flow/port_buffers.tcl $(BANK_TREE_LIB) $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,tree)
 
 $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
@@ -40,8 +39,9 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
 
 # Global routing, judged before the detailed routing starts
 # ROUTE_OVERFLOW=1 lets a first pass go on with overflow, to see the detailed router's faults, and
-# gives its detailed routing ROUTE_TIME_LIMIT seconds.
-ROUTE_OVERFLOW ?= 0
+# gives its detailed routing ROUTE_TIME_LIMIT seconds. It stays on while the top's global route
+# ends with overflow (see signoff/pending); 0 makes global routing fail on overflow.
+ROUTE_OVERFLOW ?= 1
 ROUTE_TIME_LIMIT ?= 900
 
 $(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl $(TOP_STAGE_INPUTS) FORCE

@@ -47,3 +47,22 @@ enable to test_mode, which the RTL's gates do not see, and the configuration
 held only scan_en at 0. With test_mode also held at 0 as a layout-inserted
 function, both checks pass. The record check had no row yet; this run wrote
 it.
+
+Second run
+----------
+
+The tile was signed off again with ``signoff run signoff/resampler_tile.toml``
+on the layout that make builds from the tile's unchanged RTL, constraints and
+layout scripts. The GDS merge now writes no dates, so the tile's GDS comes
+out the same, byte for byte, on every rebuild, as the levels check of the
+top requires. The first attempt of this session failed the design check, because the top
+testbench then reached inside the design for a handshake check; that check
+moved into the receiver's RTL as an assertion. The verdict::
+
+  SIGNOFF PASS resampler_tile: 27 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults
+
+The figures are those of the first run (setup +10.0 ps, hold +7.9 ps, 28,706
+cells at synthesis, 37.0 mW), and the record check passed against
+``runs/signoff.csv``. This run's report is the one that the top's levels
+check reads.

@@ -60,7 +60,11 @@ proc register_arrivals {} {
 
 switch $step {
     tree {
-        set block [ord::get_db_block]
+        # Put every input port behind a buffer of its own
+        set port_buffer_skip {core_clk ahb_hclk}
+        source $::env(FLOW_DIR)/port_buffers.tcl
+        global_connect
+        detailed_placement
 
         # Build both trees in SLVT buffers
         # The tiles' views give their own insertion, which the builder subtracts at their clock pins.

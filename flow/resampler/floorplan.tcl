@@ -172,7 +172,7 @@ foreach gate [$block getInsts] {
                 [$copy findITerm $pin] connect $net
             }
         }
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_gated]
         [$copy findITerm GCLK] connect $net
         foreach sink [dict get $places $place] {
             $sink disconnect
