@@ -70,7 +70,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_BE_DIR)/final.gds flow/gds_mer
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # Scan shift simulation of the top, through the chains of every tile
-# The build takes about 6 GB of memory for the top and its eight tiles.
+# The build of the top and its eight tiles takes about 10 minutes and 8 GB of memory.
 top-scan-shift: $(TOP_DIR)/final.v $(TILE_BE_DIR)/final.v
 	python3 scripts/scan_shift.py --level resampler --netlist $(TOP_DIR)/final.v \
 	--chains $(TOP_DIR)/scan_chains.txt --block-netlist $(TILE_BE_DIR)/final.v \

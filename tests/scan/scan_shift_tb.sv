@@ -48,8 +48,14 @@ module scan_shift_tb;
       // Check every flop of the list in order over the last 16 edges
       // One look finds two swapped neighbours only where their bits differ, so 16 looks miss such a
       // swap once in 65,536 runs.
+      // Read the flops through flop_value in a loop. A call for each of the top's 46,000 flops made this
+      // block one function of two million lines, which the C++ compiler had not finished after 30 minutes.
       if (edge_count >= cycles - 16) begin
-        check_chain_flops();
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          for (int position = 0; position < LENGTH[chain]; position++) begin
+            check_flop(chain, position, flop_value[chain][position]);
+          end
+        end
       end
 
       for (int chain = 0; chain < CHAINS; chain++) begin
