@@ -29,8 +29,10 @@ CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 SYNTH_LEAK_PRICE := 0.3
 
 # Floorplan utilizations: scan netlist cells over the tile core, and over what the top leaves for its cells
+# The top is planned at 50%, not the specification's 62%: its cells grow by about 40% through repair,
+# clock trees and hold buffers, and at 62% and 55% its global route overflowed (runs/2026-12-23-top-backend.rst).
 TILE_UTILIZATION := 0.68
-TOP_UTILIZATION := 0.62
+TOP_UTILIZATION := 0.50
 
 # Lanes per tile, from the sizing package
 LANES_PER_TILE := $(shell sed -n 's/.*LANES_PER_TILE = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
@@ -197,6 +199,12 @@ $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
 	$(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+# Picture of the routed top, committed beside the documents
+doc/images/resampler_routed.png: $(TOP_DIR)/final.def flow/picture.tcl
+	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) PICTURE_DEF=$(CURDIR)/$(TOP_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
+	$(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
 
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR)

@@ -5,7 +5,9 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(LEVEL_DIR)/place.def
+set picture_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$::env(LEVEL_DIR)/place.def"}]
+set picture_png [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "$::env(LEVEL_DIR)/place.png"}]
+read_def $picture_def
 
 # Drop the supply wires in this session only, so that the cells show
 foreach net [[ord::get_db_block] getNets] {
@@ -15,5 +17,5 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.25 $::env(LEVEL_DIR)/place.png
-puts "wrote $::env(LEVEL_DIR)/place.png"
+save_image -resolution 0.25 $picture_png
+puts "wrote $picture_png"

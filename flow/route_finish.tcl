@@ -8,6 +8,38 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} {
 } else {
     detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
 }
+
+# Route again the signal nets of any violation that the router left, from their global routes
+# A long net over the tiles stayed shorted to the supply pads of the tiles' M6 to M8 vias on M7
+# through every pass. Without its old wires the router may take another track, and a second try
+# keeps the nets below M7, where the router's settings allow (tools/).
+for {set round 0} {$round < 2} {incr round} {
+    set stream [open $::env(LEVEL_DIR)/route_drc.rpt]
+    set report [read $stream]
+    close $stream
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    if {![llength $nets]} {
+        break
+    }
+    puts "rerouting [llength $nets] nets of the router's violations: [lrange $nets 0 9]"
+    if {$round > 0 && [info procs route_nets_below] ne ""} {
+        route_nets_below $nets M6
+    }
+    global_route -start_incremental
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+}
 set antennas [check_antennas]
 puts "antenna violations after detailed routing: $antennas"
 

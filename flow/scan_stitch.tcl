@@ -252,6 +252,22 @@ proc serpentine {flops in_x in_y out_x} {
 array set chains {}
 foreach {port count first} $domain_chains {
     set clusters [split_at_gaps $domain_flops($port) $gap]
+
+    # Fold a stray group of flops into the cluster west of it
+    # A few flops that the legalizer put in a tile channel make a cluster of their own, which takes
+    # a chain of its own and can push the domain past its chain count.
+    set least [expr {[llength $domain_flops($port)] / (4 * $count)}]
+    set folded {}
+    foreach cluster $clusters {
+        if {[llength $folded] > 0 && [llength $cluster] < $least} {
+            lset folded end [concat [lindex $folded end] $cluster]
+        } elseif {[llength $folded] == 1 && [llength [lindex $folded 0]] < $least} {
+            lset folded 0 [concat [lindex $folded 0] $cluster]
+        } else {
+            lappend folded $cluster
+        }
+    }
+    set clusters $folded
     if {[llength $clusters] > $count} {
         set clusters [list $domain_flops($port)]
     }

@@ -42,7 +42,7 @@ $(TILE_BE_DIR)/cts.odb: $(TILE_BE_DIR)/stamps/cts
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,cts,$(TILE_BE_DIR)/hold.odb,$(TILE_BE_ENV) CTS_STEP=setup)
 
 # Routing, with the extracted timing of the routed tile
-$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl $(TILE_STAGE_INPUTS) FORCE
+$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl flow/eco.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_BE_DIR)/route.odb: $(TILE_BE_DIR)/stamps/route

@@ -35,8 +35,8 @@ reason = "scan flops replace the plain flops after the floorplan, the chains are
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "no register has these bits: STEP is 23 bits wide, and the ID value has zeros there"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
+reason = "no register has read-data bits 24, 25, 27, 29 and 31 but the ID value, which has zeros there, and the slave answers every transfer with OKAY"
 
 [[allow]]
 what = "unread_input"

@@ -217,10 +217,9 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Cut the rows out of the clock channel
-# The halos leave no rows in the plain channels, but the clock channel keeps some. Cells there would
-# sit far from both bands and pull feeder registers away from their tiles, and the rows would get
-# no taps, so the rows are cut back to the bands and the channel is blocked. Its M2 to M6 tracks
-# carry the trunk and the control nets from west to east.
+# Cells in the clock channel would sit far from both bands and pull feeder registers away from
+# their tiles, and the rows would get no taps, so the rows are cut back to the bands and the
+# channel is blocked. Its M2 to M6 tracks carry the trunk and the control nets from west to east.
 set channel_bottom [expr {round(([tile_y 4] + $tile_height) * $units)}]
 set channel_top [expr {round([tile_y 3] * $units)}]
 set channel_left [expr {round(($tile_x - $halo) * $units)}]
@@ -254,6 +253,32 @@ foreach row $channel_rows {
 }
 odb::dbBlockage_create $block $channel_left $channel_bottom $channel_right $channel_top
 puts "top clock channel: [llength $channel_rows] rows cut back to the bands"
+
+# Keep the middle of the channels free of cells
+# Full rows there drew a fifth of the top's cells into strings across the column, whose wires
+# overflowed the channels and M7 over the tiles. Soft blockages keep global placement out of the
+# middle, while the legalizer may still put repeaters there. The ends of each channel stay open
+# beside the tile pins: 80 um in the west, where the phase accumulator's copies and the feeders
+# need room beyond the band, and 30 um in the east for the rotator.
+set channel_west_end 80.0
+set channel_east_end 30.0
+set middle_left [expr {$tile_x + $channel_west_end}]
+set middle_right [expr {$tile_x + $tile_width - $channel_east_end}]
+for {set t 0} {$t < 7} {incr t} {
+    if {$t == 3} {
+        continue
+    }
+    set bottom [expr {[tile_y [expr {$t + 1}]] + $tile_height}]
+    set top [tile_y $t]
+    create_blockage -region [list $middle_left $bottom $middle_right $top] -soft
+}
+set column_top [expr {[tile_y 0] + $tile_height}]
+if {[tile_y 7] - $margin > $halo} {
+    create_blockage -region [list $middle_left $margin $middle_right [tile_y 7]] -soft
+}
+if {$die_height - $margin - $column_top > $halo} {
+    create_blockage -region [list $middle_left $column_top $middle_right [expr {$die_height - $margin}]] -soft
+}
 
 # Place taps and end caps, with 2 um halos round the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo

@@ -3,13 +3,19 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route clock nets on M5 to M7
+# On the lower layers the routed clock wires came out resistive enough to put some registers 340 ps
+# behind the others, so the clock nets keep to the layers that the tree was priced on.
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Route globally, with room kept on M2 for pin access
 # Above M2 the top needs nearly every track east of the tiles, where the bank pins, the rotator and
-# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%.
+# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%. Over the
+# tiles the supply vias from their M6 pins to the M8 straps take M7 tracks that global routing does
+# not see, and two long nets there stayed shorted to them, so M7 keeps a reserve of 30%.
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M7 0.05
+set_global_routing_layer_adjustment M3-M6 0.05
+set_global_routing_layer_adjustment M7 0.30
 # A first pass may go on with overflow, to see the detailed router's faults, when the make
 # variable ROUTE_OVERFLOW is 1; the faults are then listed as misses.
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW) eq "1"} {

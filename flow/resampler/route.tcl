@@ -3,6 +3,9 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route clock nets on M5 to M7
+# On the lower layers the routed clock wires came out resistive enough to put some registers 340 ps
+# behind the others, so the clock nets keep to the layers that the tree was priced on.
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 source $::env(FLOW_DIR)/route_finish.tcl

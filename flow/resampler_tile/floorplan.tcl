@@ -62,8 +62,11 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # Place feeder inputs on the west edge and results on the east edge
+# Pins stand two tracks apart: on neighbouring tracks the top's router found no room for the vias
+# beside the 376 inputs of each tile and left some 1,300 violations along the west edges. Pins then
+# come within 0.3 um of the corners, since the default keep-out left seven slots too few.
 set_io_pin_constraint -direction INPUT -region left:*
 set_io_pin_constraint -direction OUTPUT -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 0.3
 
 save_stage floorplan

@@ -7,3 +7,4 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 source $::env(FLOW_DIR)/global_route.tcl
 source $::env(FLOW_DIR)/route_finish.tcl
+source $::env(FLOW_DIR)/eco.tcl
