@@ -66,3 +66,36 @@ The figures are those of the first run (setup +10.0 ps, hold +7.9 ps, 28,706
 cells at synthesis, 37.0 mW), and the record check passed against
 ``runs/signoff.csv``. This run's report is the one that the top's levels
 check reads.
+
+Third run, new outline
+----------------------
+
+With the top planned at 50% the tile's outline became 308.3 x 21.9 um (77
+rows), and its pins stand two tracks apart (``runs/2026-12-23-top-backend.rst``).
+A first run on that tile failed the electrical check by 4 ps (slew 0.324 ns
+against 0.32 ns on four pins of one net), which the routing stage's repair
+round now mends with a 10% margin. The run of
+``signoff run signoff/resampler_tile.toml --record`` on the layout of commit
+9f53be9 gave::
+
+  SIGNOFF PASS resampler_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst over modes and corners
+     - +8.4 ps
+   * - Hold slack, worst over modes and corners
+     - +2.0 ps
+   * - Cell area, core area, die area
+     - 5,089.1, 6,365.5 and 6,743.4 um2
+   * - Wire length
+     - 261,811 um
+   * - Power (sign-off's own reading)
+     - 40.7 mW
+
+``--record`` rewrote the tile's rows of ``runs/signoff.csv``; this run's report
+is the one that the top's levels check reads.
