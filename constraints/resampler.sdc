@@ -131,7 +131,9 @@ for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
 # In scan shift the reset is held inactive and its port budget is half of the 10 ns period, which
 # a bound of one functional period cannot hold, so there it is timed as a plain input.
 if {$mode ne "shift"} {
+    # Bound the asynchronous core reset to one period
     set_max_delay 740.7 -from [get_ports core_rst_n]
+    # Drop its hold check, since the synchronizer samples it at any time
     set_false_path -hold -from [get_ports core_rst_n]
 }
 

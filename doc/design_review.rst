@@ -154,3 +154,19 @@ run is in the README and in ``runs/``.
      - Disable only stops accepting words. Everything else is kept, and the
        first word after enable uses correction 0.
      - test=registers (disable with eq_ready low in mid-traffic)
+   * - DR20
+     - serious
+     - The top's cells grow by about 40% from synthesis to the routed
+       layout (repair, clock trees, 12,000 hold buffers). At 62% the west
+       band overflows into the channels between the tiles, whose wires
+       overflow global routing (19,806).
+     - Channels kept clear by soft blockages, and the top planned at 50%.
+       The gap to the specification's 62% is listed as a miss.
+     - Global routing of the top (runs/2026-12-23-top-backend.rst)
+   * - DR21
+     - serious
+     - The top draws 789 mW on 0.097 mm2, about five times the power
+       density that the drop estimate took, so the static drop reads 13%
+       on VDD against a share of 1.7%.
+     - None yet; listed as a miss.
+     - Sign-off ir check of the top (runs/2026-12-23-top-signoff.rst)

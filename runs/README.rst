@@ -139,3 +139,43 @@ columns stay empty until a level is routed.
      - 0
      - 34,277 and 52,878 fillers
      - 68% at floorplan
+   * - Top, trees and first route (B5, 62%)
+     - resampler
+     - detailed routing with overflow let stand
+     - -95.4 after the trees
+     - -18,011
+     - +4.8 after the trees
+     - 11,642
+     - 23,599 (extraction refused)
+     - 101,958
+     - 61.7% at floorplan
+   * - Top at 50%, channels kept clear (U50c)
+     - resampler
+     - global routing
+     - -153.0 after the trees
+     - -8,886
+     - +5.0 after the trees
+     - 1
+     - not run
+     - not read
+     - 50.1% at floorplan
+   * - Tile, pins two tracks apart
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +13.1 (sign-off +8.4)
+     - 0
+     - +13.0 slow (sign-off +2.0)
+     - none
+     - 0
+     - 36,130
+     - 68% at floorplan
+   * - Top, commit 9f53be9
+     - resampler
+     - detailed routing, extracted, sign-off
+     - -347.0 (sign-off -367.1)
+     - -38,769
+     - -143.2 slow (sign-off -159.6 fast)
+     - 46 (let stand)
+     - 0
+     - 100,671
+     - 49.8% at floorplan

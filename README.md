@@ -10,63 +10,72 @@ phase accumulator, the feeders, the rotator, the FIFO banks (fakeregfile_32x46)
 and the AHB-Lite registers. The sizing parameter LANES_PER_TILE is 5 (see
 `runs/2026-12-23-sizing.rst`).
 
-![Placed top](doc/images/resampler_placed.png)
+![Routed top](doc/images/resampler_routed.png)
 
-The picture is the placed top of run 17 in `runs/2026-12-23-top-placement.rst`
-(tiles in the middle column, banks in the east band, ADC pins west, equalizer
-pins east).
+The picture is the routed top of commit 9f53be9 (tiles in the middle column,
+banks in the east band, ADC pins west, equalizer pins east), drawn by
+`flow/picture.tcl` from its final DEF.
 
 ## Status
 
-The design is **not signed off**. The tile (`resampler_tile`) passes the
-sign-off command in full (SIGNOFF PASS, `runs/2026-12-23-tile-signoff.rst`,
-flow of commit 1276b3b). The top is placed and its scan chains are stitched;
-its clock tree, routing, GDS and full sign-off run are not done. Every miss
-stands in `signoff/pending`. The RTL is not frozen yet.
+The design is **not signed off**. Both levels are routed to GDS at full size
+with no router violation and no unrouted net. The tile passes the sign-off
+command in full (SIGNOFF PASS resampler_tile, 26 passed,
+`runs/2026-12-23-tile-signoff.rst`). The top's full sign-off run ends with
+SIGNOFF FAIL (23 passed; failed: structure, ir, drc, slack, electrical,
+exceptions, record; `runs/2026-12-23-top-signoff.rst`); its timing misses by far.
+Every miss stands in `signoff/pending`. The RTL is frozen at commit
+777607e (`runs/2026-12-23-rtl-freeze.rst`).
+
+Figures are from the flow and runs of commit 9f53be9 unless a row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL, commit 3214397 |
-| Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL, commit 3214397 |
-| Testbench, 12 runs | all pass | 12 of 12 in Verilator and the four-state simulator | commit 3214397 |
-| Four-state run after reset | no unknown control output | pass (3 seeds) | `scripts/four_state.sh`, commit 3214397 |
-| Coverage, lines and branches | 90% | top 100% and 99.5%, tile 100% and 100% | sign-off coverage check, commit 65276d5 and tile sign-off |
-| Mutants, all and control | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 16 of 20 | sign-off mutant check, commit 65276d5 |
-| Tile routed setup and hold, slow and fast corners | no negative slack | +10.0 ps and +7.9 ps | tile sign-off, commit 1276b3b |
-| Tile clock insertion and skew | 250 ps budget | 210 ps, 33 ps skew | tile sign-off |
-| Tile router DRC, unrouted nets, LVS | none | 0, 0, LVS pass | tile sign-off |
-| Top placed setup slack, slow corner | at least -37 ps (5%) | **-115.5 ps (open)**, -95.0 ps after the scan stitch, worst functional path -63.9 ps | run 17, commit 3214397 |
-| Top utilization at floorplan | 62% | 61.7% | floorplan check, run 15 |
-| Tile utilization at floorplan | 68% | 68.0% | floorplan check |
-| SLVT share | at most 32% | 10.8% over both levels on the routed tile and an earlier placed top (runs/2026-12-23-own-checks.rst); the run 17 top has 9.9% of its cells in SLVT | `scripts/layout_shares.tcl`, placement report |
-| Gated flops | at least 95% | 98.8% over both levels on the routed tile and an earlier placed top (runs/2026-12-23-own-checks.rst) | `scripts/layout_shares.tcl` |
-| Idle and partial-load power | 14% and 82% | 0.6% and 79.1% on the placed netlists (estimate, no clock tree) | `scripts/power_ratios.sh`, runs/2026-12-23-power.rst |
-| Clock insertion and skew across levels | 650 ps and 120 ps | not measured (no top clock tree) | |
-| Static IR drop | 2.5% (0.8% tile, 1.7% top) | **fails** on the placed top at default activity (15.0% VDD, 29.8% VSS) | `scripts/ir_drop.tcl`, runs/2026-12-23-own-checks.rst |
+| Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL |
+| Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL |
+| Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
+| Four-state run after reset | no unknown control output | pass | `scripts/four_state.sh` |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile sign-off run |
+| Tile routed setup and hold | no negative slack | +8.4 ps and +2.0 ps | tile sign-off run |
+| Top routed setup and hold, slow corner | no negative slack | **-347.0 ps and -143.2 ps (open)** | route stage, extracted |
+| Top placed setup slack, slow corner | at least -37 ps | **-327.0 ps (open)** | place stage |
+| Router violations, unrouted nets | none | 0 and 0 at both levels | route stages |
+| Top utilization at floorplan | 62% | **49.8% (open: planned at 50%)** | floorplan stage |
+| Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
+| Clock arrival, top registers / tile pins / banks | one target within 60 ps, banks about 80 ps early | registers 403 to 444 ps (mean 415), tile pins 190 ps, banks 342 ps (73 ps early) after the tree; flat across both levels after routing: skew 206.5 ps, 96 flops off target, insertion 610 ps (**open**) | top tree stage |
+| Static IR drop, top share | 1.7% | **13.0% VDD, 9.3% VSS by sign-off; own check 15.2% and 7.6% across both levels (open)** | top sign-off run |
+| Idle and partial-load power | 14% and 82% | idle 0.96%, partial 78.2% on the routed netlists | `scripts/power_ratios.sh` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.8% gated, 12.7% SLVT on the routed databases | `scripts/layout_shares.tcl` |
+| Equivalence of the final netlists | proof | tile proven; **top no answer (open)** | `make equivalence-tile`, `make equivalence-top` |
+| Scan shift through every chain | pass | tile 2 of 2; **top 0 of 17 (open)** | `make tile-scan-shift`, `make top-scan-shift` |
 
-Open work, in order: the top's placed setup slack (the tiles' results into
-the rotator's fine stage, the position adders beside the feeders, and chain
-ends far from their scan output ports), the top's clock tree with the banks
-clocked early, routing and GDS, the flat timing and drop checks on the routed
-top, the power ratios on the routed netlists, the top's scan shift
-simulation, the equivalence proof in CI, and the RTL freeze.
+What is open, in order: the top's timing (the phase accumulator's per-tile
+copies and the feeders are pulled apart by the crowded west band, and the
+tiles' results reach the rotator late), the top's static drop, its
+utilization against the plan, the top's equivalence proof and scan shift
+simulation, and the flat timing across both levels.
 
 ## Using the repository
 
-You need the machine's synthesis, layout and simulation tools, OpenROAD,
-KLayout, Verilator, Python 3 and the sign-off command `signoff`. Which tool runs each
-step, and their versions, is in `tools/README.rst`.
+You need the machine's synthesis, layout, simulation and equivalence tools,
+OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`.
+Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state run, the sign-off function checks (lock, design, bench, mutants) at both levels, the tile through routing and GDS with its scan shift simulation and route check, the top through placement and scan stitching, the floorplan check and the early sign-off checks |
-| `make place` | synthesis, floorplan, grid, scan flop swap and placement of the tile, its back end and routed views, then the top through placement |
-| `make top-stitch` | the top's scan chains |
+| `make ci` | the test command: model tests, the four-state run, the sign-off function checks (lock, design, bench, mutants) at both levels, both levels through detailed routing and GDS, the tile's scan shift simulation, the route and floorplan checks, the early sign-off checks and the tile's equivalence proof |
+| `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
+| `make place`, `make top-final`, `make tile-final` | the flow up to placement, or to the GDS of a level |
 | `make flat-timing`, `make ir-drop`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
 | `python3 tests/test_model.py` | the reference model's tests |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 
-Build products go to `build/`. The specification is `doc/plan.rst`, the
-ports and registers are in `doc/interface.rst`, and the review findings are in
-`doc/design_review.rst`. Runs are recorded in `runs/`.
+Build products go to `build/`. The top's global routing goes on with
+overflow (`ROUTE_OVERFLOW=1`, the default while the floorplan is open) and
+gives detailed routing a time limit; on the committed floorplan it ends
+with next to none and the detailed route is clean. The specification is
+`doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
+review findings are in `doc/design_review.rst`. Runs are recorded in
+`runs/`.
