@@ -61,4 +61,15 @@ Figures of the run: 61,212 cells at synthesis, die 97,320 um2, core
 Second run
 ----------
 
-SECOND_RUN
+The same layout (the constraint change moved only comments and the shift
+mode, and make rebuilt the GDS byte for byte), with the allow list and the
+exception comments mended and the layout's misses under sign-off keys in
+``signoff/pending``, ran again with ``--record`` on commit abb055b::
+
+  SIGNOFF OPEN resampler (not signed off): 25 passed; open: ir, drc, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Structure and exceptions pass, shift-mode setup passes with the reset bound
+in functional mode only, and the run wrote the top's rows of
+``runs/signoff.csv``. The open items are those of the table above, with the
+same figures.

@@ -1,4 +1,23 @@
 name,figure,value
+resampler,bench_fifo_rows_before_drop,35
+resampler,bench_first_load_cycles,16
+resampler,bench_idle_end_ns,930
+resampler,bench_idle_start_ns,600
+resampler,bench_input_words_per_kcycle,1000
+resampler,bench_latency_cycles,17
+resampler,cell_area_um2,14169.8
+resampler,core_area_um2,95895.1
+resampler,die_area_um2,97319.9
+resampler,excepted_endpoints,198
+resampler,exceptions,8
+resampler,hold_slack_ns,-0.159587
+resampler,max_delays_ns,0.7407
+resampler,period_ns,0.7407
+resampler,power_mw,789.271
+resampler,setup_slack_ns,-0.367106
+resampler,synth_cells,61212
+resampler,timed_endpoints,78410
+resampler,wire_length_um,1.03914e+06
 resampler_tile,bench_fifo_rows_before_drop,35
 resampler_tile,bench_first_load_cycles,16
 resampler_tile,bench_idle_end_ns,930

@@ -22,8 +22,8 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation and no unrouted net. The tile passes the sign-off
 command in full (SIGNOFF PASS resampler_tile, 26 passed,
 `runs/2026-12-23-tile-signoff.rst`). The top's full sign-off run ends with
-SIGNOFF FAIL (23 passed; failed: structure, ir, drc, slack, electrical,
-exceptions, record; `runs/2026-12-23-top-signoff.rst`); its timing misses by far.
+SIGNOFF OPEN (25 passed; open: ir, drc, slack, electrical;
+`runs/2026-12-23-top-signoff.rst`, commit abb055b); its timing misses by far.
 Every miss stands in `signoff/pending`. The RTL is frozen at commit
 777607e (`runs/2026-12-23-rtl-freeze.rst`).
 
