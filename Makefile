@@ -66,10 +66,11 @@ all: place
 place: tile-place top-place
 
 # Rebuild a stage only when the content of its inputs or settings changes
-# The stamp is rewritten only on a change, so make's dates then follow content.
+# The stamp is rewritten only on a change, so make's dates then follow content. Paths inside the
+# checkout are written relative to it, so that a copy of the build in another checkout stays valid.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |'; echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
 endef
 
