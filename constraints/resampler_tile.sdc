@@ -36,7 +36,13 @@ if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 }
+# Each result pin drives the top's net to the rotator's fine stage: about 30 um of wire across the
+# rotator strip and the inputs of the fine stage's multiplexers. The routed top of commit 9f53be9
+# read 34 fF on these nets with its first repeater far from the pin, and 0.74 ns of slew behind
+# output buffers that had been sized for 3 fF, so the results are sized for 20 fF. The scan outputs
+# drive the next register of their chain, beside the tile's west edge.
 set_load 3 [all_outputs]
+set_load 20 [get_ports {result[*] result_valid[*]}]
 
 set core [at_mean_arrival core_clk]
 
@@ -59,11 +65,12 @@ set_input_delay {*}$core -max 250 $feeder_inputs
 set_input_delay {*}$core -min 0 $feeder_inputs
 
 # Rotator interface
-# The rotator's input registers stand in the east band beside the tile: 110 ps of wire and
-# repeaters, 30 ps of setup and 60 ps for the arrival window, so 200 ps. Their hold time is covered
-# by the same window.
+# The rotator's fine stage stands in the east band beside the tile and turns the results through
+# three levels of AO32 multiplexers ahead of its registers: 110 ps of wire and repeaters, 135 ps of
+# multiplexers (the routed top of 2026-12-24, run X7), 30 ps of setup and 60 ps for the arrival
+# window, so 335 ps. Their hold time is covered by the same window.
 set rotator_outputs [get_ports {result[*] result_valid[*]}]
-set_output_delay {*}$core -max 200 $rotator_outputs
+set_output_delay {*}$core -max 335 $rotator_outputs
 set_output_delay {*}$core -min 0 $rotator_outputs
 
 # Scan ports at half the period

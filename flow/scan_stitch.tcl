@@ -204,7 +204,7 @@ proc share_chains {clusters chains} {
 # Order one chain's flops by a serpentine over bands of rows
 # The band height balances the band length against the zigzag inside a band. The band count is odd
 # when the chain's ports sit on opposite sides, so that the chain ends on its scan_out side.
-proc serpentine {flops in_x in_y out_x} {
+proc serpentine {flops in_x in_y out_x out_y} {
     set xs {}
     set ys {}
     foreach inst $flops {
@@ -232,7 +232,14 @@ proc serpentine {flops in_x in_y out_x} {
             incr bands
         }
     }
-    set from_south [expr {abs($in_y - $y_min) <= abs($in_y - $y_max)}]
+    # Start at the end of the rows away from the scan output's edge, so that the chain ends beside it
+    if {$out_y < $y_min} {
+        set from_south 0
+    } elseif {$out_y > $y_max} {
+        set from_south 1
+    } else {
+        set from_south [expr {abs($in_y - $y_min) <= abs($in_y - $y_max)}]
+    }
     set band_height [expr {$height / $bands}]
     set keyed {}
     foreach inst $flops x $xs y $ys {
@@ -279,7 +286,7 @@ foreach {port count first} $domain_chains {
             set from [expr {$slice * $size / $share}]
             set to [expr {($slice + 1) * $size / $share - 1}]
             set flops [lmap item [lrange $sorted $from $to] {lindex $item 0}]
-            lassign [serpentine $flops $start_x($chain) $start_y($chain) $port_x(scan_out,$chain)] order bands
+            lassign [serpentine $flops $start_x($chain) $start_y($chain) $port_x(scan_out,$chain) $port_y(scan_out,$chain)] order bands
             set chains($chain) $order
             puts "scan stitch: chain $chain on $port, [llength $order] flops in $bands bands"
             incr chain
@@ -336,6 +343,160 @@ proc output_net {block inst} {
     return $net
 }
 
+# Start each chain that enters a block with a register beside its scan input
+# A tile's scan input stands up to 200 um from the scan pins, more than the port budget of half
+# the period can cross, so the register of this level nearest the pin takes the chain's first
+# place and drives the tile's scan input instead. It leaves its own chain, whose neighbours close
+# up, and no chain gives up its last register.
+proc port_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+array set head {}
+set taken_heads {}
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    if {![info exists chain_block($chain)]} {
+        continue
+    }
+    # Find the block pin that the scan input reaches, through the port's buffers
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set first_net $port_net
+    set net $port_net
+    set buffers {}
+    set block_pin ""
+    for {set depth 0} {$depth < 64 && $block_pin eq ""} {incr depth} {
+        set loads [port_loads $net]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set block_pin $load
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            if {$depth == 0} {
+                set first_net [[$inst findITerm Y] getNet]
+            } else {
+                lappend buffers $inst
+            }
+            set net [[$inst findITerm Y] getNet]
+        } else {
+            break
+        }
+    }
+    if {$block_pin eq ""} {
+        error "scan stitch: scan_in\[$chain\] reaches no block pin through buffers alone"
+    }
+
+    # Take the nearest register of the chain's domain that ends no chain
+    set domain $flop_domain([[lindex $chains($chain) end] getName])
+    set best ""
+    set best_distance ""
+    for {set other 0} {$other < $chain_index} {incr other} {
+        set order $chains($other)
+        if {[llength $order] < 2 || $flop_domain([[lindex $order end] getName]) ne $domain} {
+            continue
+        }
+        foreach inst [lrange $order 0 end-1] {
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - $port_x(scan_in,$chain)) + abs($y - $port_y(scan_in,$chain))}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set best_chain $other
+            }
+        }
+    }
+    set index [lsearch -exact $chains($best_chain) $best]
+    set chains($best_chain) [lreplace $chains($best_chain) $index $index]
+    set head($chain) $best
+
+    # Feed the head register from the port's input buffer, and the block pin from the register
+    $block_pin disconnect
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && [$output getITermCount] == 0 && [$output getBTermCount] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    set head_input($chain) $first_net
+    set head_output [output_net $block $best]
+    $block_pin connect $head_output
+    puts [format "scan stitch: chain %d starts at %s, %.1f um from its scan input" $chain [$best getName] [expr {$best_distance / $units}]]
+}
+
+# Move each scan output along its edge to the end of its chain
+# In functional mode a scan output is timed from the chain's last register at half the period,
+# and the chains of the east band end some 350 um from the scan pins below the west band. Each
+# output keeps its edge and layer and takes the free track nearest its last register, at least
+# four tracks from any other pin of that edge.
+set die [$block getDieArea]
+proc edge_pins {block layer edge_y} {
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer && [$box yMin] <= $edge_y && [$box yMax] >= $edge_y} {
+                    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    return $taken
+}
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    if {[$box yMin] > [$die yMin]} {
+        continue
+    }
+    set grid [$block findTrackGrid $layer]
+    set origin [lindex [$grid getGridPatternX 0] 0]
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+    set taken [edge_pins $block [$layer getName] [$die yMin]]
+    set mine [expr {([$box xMin] + [$box xMax]) / 2}]
+    set taken [lsearch -all -inline -not -exact $taken $mine]
+    lassign [inst_center [lindex $chains($chain) end]] end_x end_y
+    set track [expr {round(double($end_x - $origin) / $pitch)}]
+    set low [expr {int(ceil(double([$die xMin] + 2 * $pitch - $origin) / $pitch))}]
+    set high [expr {int(floor(double([$die xMax] - 2 * $pitch - $origin) / $pitch))}]
+    set chosen ""
+    for {set step 0} {$step <= $high - $low && $chosen eq ""} {incr step} {
+        foreach candidate [list [expr {$track - $step}] [expr {$track + $step}]] {
+            if {$candidate < $low || $candidate > $high || $chosen ne ""} {
+                continue
+            }
+            set x [expr {$origin + $candidate * $pitch}]
+            set free 1
+            foreach other $taken {
+                if {abs($other - $x) < 4 * $pitch} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set chosen $x
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "scan stitch: no free track on the edge for scan_out\[$chain\]"
+    }
+    set width [expr {([$box xMax] - [$box xMin]) / $units}]
+    set height [expr {([$box yMax] - [$box yMin]) / $units}]
+    place_pin -pin_name "scan_out\[$chain\]" -layer [$layer getName] -location [list [expr {$chosen / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] -pin_size [list $width $height]
+    set port_x(scan_out,$chain) $chosen
+    puts [format "scan stitch: scan_out\[%d\] at x %.3f um, below its last register at x %.1f um" $chain [expr {$chosen / $units}] [expr {$end_x / $units}]]
+}
+
 # Buffer each scan input at its pin
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chain_index} {incr chain} {
@@ -355,6 +516,14 @@ for {set chain 0} {$chain < $chain_index} {incr chain} {
 # Connect each flop's SI to the previous flop's output
 set links 0
 for {set chain 0} {$chain < $chain_index} {incr chain} {
+    if {[info exists head($chain)]} {
+        set si [$head($chain) findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $head_input($chain)
+        incr links
+    }
     set previous $chain_input($chain)
     foreach inst $chains($chain) {
         set si [$inst findITerm SI]
@@ -379,6 +548,8 @@ for {set chain 0} {$chain < $chain_index} {incr chain} {
         set old [$input getNet]
         $input disconnect
         $input connect $chain_output($chain)
+        [$driver getInst] setLocation [expr {int($port_x(scan_out,$chain))}] [expr {int($port_y(scan_out,$chain))}]
+        [$driver getInst] setPlacementStatus PLACED
     } else {
         set old $port_net
         if {$driver ne ""} {
@@ -416,16 +587,18 @@ foreach net [lsort -unique $ties] {
 }
 
 # Write the chain list for the shift simulation
-# A chain that continues a block's chain names the block, whose own list comes first.
+# A chain that runs through a block names the block and the count of this level's registers that
+# come before it, listed first. The block's own list follows them, then the rest of this level's.
 # Every SDFH flop has only QN, so each stage inverts and a chain of odd length inverts its pattern.
 set list_file [open $::env(LEVEL_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_index} {incr chain} {
-    set line "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $chains($chain)]"
+    set heads [expr {[info exists head($chain)] ? [list $head($chain)] : {}}]
+    set line "chain $chain scan_in\[$chain\] scan_out\[$chain\] [expr {[llength $heads] + [llength $chains($chain)]}]"
     if {[info exists chain_block($chain)]} {
-        append line " after $chain_block($chain)"
+        append line " after $chain_block($chain) head [llength $heads]"
     }
     puts $list_file $line
-    foreach inst $chains($chain) {
+    foreach inst [concat $heads $chains($chain)] {
         puts $list_file [$inst getName]
     }
 }
@@ -449,10 +622,23 @@ puts [format "scan stitch: %.0f um between neighbours in all chains" [expr {$len
 # Legalize the port buffers
 detailed_placement
 
+# Time the macros' clock pins at their planned arrivals, where the level has macros
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/planned_latency.tcl]} {
+    source $::env(FLOW_DIR)/$::env(DESIGN)/planned_latency.tcl
+}
+
 # Buffer scan_en and the new scan nets
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair the scan paths that the chains added
+# A chain that leaves a tile for the registers of the east band crosses the die in one hop.
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

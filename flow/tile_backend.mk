@@ -41,12 +41,13 @@ $(TILE_BE_DIR)/stamps/cts: $(TILE_BE_DIR)/hold.odb flow/resampler_tile/cts.tcl $
 $(TILE_BE_DIR)/cts.odb: $(TILE_BE_DIR)/stamps/cts
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,cts,$(TILE_BE_DIR)/hold.odb,$(TILE_BE_ENV) CTS_STEP=setup)
 
-# Routing, with the extracted timing of the routed tile
-$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl flow/eco.tcl $(TILE_STAGE_INPUTS) FORCE
+# Routing, with the extracted timing of the routed tile, then hold repair at the fast corner in a session of its own
+$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_BE_DIR)/route.odb: $(TILE_BE_DIR)/stamps/route
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/route.tcl,route,$(TILE_BE_DIR)/cts.odb,$(TILE_BE_ENV))
+	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/hold_eco.tcl,hold_eco,$(TILE_BE_DIR)/route.odb,$(TILE_BE_FAST_ENV))
 
 $(TILE_BE_DIR)/final.def $(TILE_BE_DIR)/final.v $(TILE_BE_DIR)/final.spef: $(TILE_BE_DIR)/route.odb ;
 

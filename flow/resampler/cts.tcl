@@ -110,10 +110,11 @@ switch $step {
         report_tns -min
 
         # Repair hold at the fast corner
-        # The tile keeps 10 ps for flat timing across both levels, so 5 ps serves here, where the
-        # hold buffers crowd the routing east of the tiles. The delay cells stay barred: with them
-        # hold took 10,500 cells in place of 18,700, but setup repair then ended 110 ps short.
-        repair_timing -hold -hold_margin 5
+        # The margin covers what routing takes from the placement estimate: with 5 ps, the ADC port
+        # registers ended 6.3 ps short at the fast corner after extraction. The tile keeps its own
+        # margin for flat timing across both levels. The delay cells stay barred: with them hold
+        # took 10,500 cells in place of 18,700, but setup repair then ended 110 ps short.
+        repair_timing -hold -hold_margin 15
         detailed_placement
         estimate_parasitics -placement
         report_worst_slack -min

@@ -216,6 +216,36 @@ foreach inst [$block getInsts] {
 # Route signals on M2 to M7
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Cut rows round a box, keeping their parts west and east of it
+proc cut_rows_round {block x0 y0 x1 y1} {
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        set site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set left [$box xMin]
+        set right [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        incr cut
+        set west_sites [expr {($x0 - $left) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set east_start [expr {$left + (($x1 - $left + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($right - $east_start) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $spacing
+        }
+    }
+    return $cut
+}
+
 # Cut the rows out of the clock channel
 # Cells in the clock channel would sit far from both bands and pull feeder registers away from
 # their tiles, and the rows would get no taps, so the rows are cut back to the bands and the
@@ -224,35 +254,9 @@ set channel_bottom [expr {round(([tile_y 4] + $tile_height) * $units)}]
 set channel_top [expr {round([tile_y 3] * $units)}]
 set channel_left [expr {round(($tile_x - $halo) * $units)}]
 set channel_right [expr {round(($tile_x + $tile_width + $halo) * $units)}]
-set channel_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
-        lappend channel_rows $row
-    }
-}
-foreach row $channel_rows {
-    set box [$row getBBox]
-    set site [$row getSite]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set left [$box xMin]
-    set right [$box xMax]
-    set y [$box yMin]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($channel_left - $left) / $spacing}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $spacing
-    }
-    set east_start [expr {$left + (($channel_right - $left + $spacing - 1) / $spacing) * $spacing}]
-    set east_sites [expr {($right - $east_start) / $spacing}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $spacing
-    }
-}
+set channel_rows [cut_rows_round $block $channel_left $channel_bottom $channel_right $channel_top]
 odb::dbBlockage_create $block $channel_left $channel_bottom $channel_right $channel_top
-puts "top clock channel: [llength $channel_rows] rows cut back to the bands"
+puts "top clock channel: $channel_rows rows cut back to the bands"
 
 # Keep the middle of the channels free of cells
 # Full rows there drew a fifth of the top's cells into strings across the column, whose wires
@@ -280,8 +284,24 @@ if {$die_height - $margin - $column_top > $halo} {
     create_blockage -region [list $middle_left $column_top $middle_right [expr {$die_height - $margin}]] -soft
 }
 
-# Place taps and end caps, with 2 um halos round the macros
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+# Cut the rows round the macros
+# The banks keep 2 um on every side. The tiles keep 2 um at their pin edges but only two rows
+# above and below, where they have no pins, so that each channel between two tiles holds 15 rows
+# in place of 4: the west ends of the channels then take the feeders and the phase accumulator's
+# copies that the west band cannot hold beside their tiles.
+set tile_halo_y 0.54
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo_y [expr {[[$inst getMaster] getName] eq "resampler_tile" ? $tile_halo_y : $halo}]
+    cut_rows_round $block [expr {[$box xMin] - round($halo * $units)}] [expr {[$box yMin] - round($halo_y * $units)}] \
+        [expr {[$box xMax] + round($halo * $units)}] [expr {[$box yMax] + round($halo_y * $units)}]
+}
+
+# Place taps and end caps in the rows that are left
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 0 -halo_width_y 0
 
 # Place the ADC samples on the west edge in sample order from north to south
 set pin_top [expr {$die_height - $margin}]

@@ -12,10 +12,12 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # Above M2 the top needs nearly every track east of the tiles, where the bank pins, the rotator and
 # the read side meet: a reserve of a quarter there left twice the overflow of one of 5%. Over the
 # tiles the supply vias from their M6 pins to the M8 straps take M7 tracks that global routing does
-# not see, and two long nets there stayed shorted to them, so M7 keeps a reserve of 30%.
+# not see. Since those vias are split into single cuts 0.5 um apart, each takes one M7 track for
+# the height of a pad, so M7 keeps a reserve of 10%; with whole-length arrays it needed 30%, and
+# the clock nets that cross the tile column on M7 overflowed in the channels.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M6 0.05
-set_global_routing_layer_adjustment M7 0.30
+set_global_routing_layer_adjustment M7 0.10
 # A first pass may go on with overflow, to see the detailed router's faults, when the make
 # variable ROUTE_OVERFLOW is 1; the faults are then listed as misses.
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW) eq "1"} {

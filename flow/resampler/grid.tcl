@@ -39,20 +39,20 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {2.7 - $mes
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 # Space the M8 to M9 cuts 114 nm apart, since pdngen's default array breaks the kit's spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the tiles' M6 pins from M8
 # Space the M6 to M8 cuts 340 by 80 nm, which the V6 spacing rule needs.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells resampler_tile
-add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch {0.34 0.08} -split_cuts {M7 0.5}
 
 # Reach the banks' M4 pins with M5 straps over each bank, joined to M8
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 pdngen
 

@@ -67,11 +67,14 @@ foreach inst [$block getInsts] {
 }
 puts "bank tie cells: $tie_count"
 
+# Time the macros' clock pins at their planned arrivals
+source $::env(FLOW_DIR)/resampler/planned_latency.tcl
+
 # Place globally against timing
 if {![info exists ::global_placement_options]} {
     set ::global_placement_options {}
 }
-global_placement -timing_driven -density 0.70 {*}$::global_placement_options
+global_placement -timing_driven -density 0.80 {*}$::global_placement_options
 
 # Repair slew, load and fan-out
 estimate_parasitics -placement

@@ -65,8 +65,10 @@ switch $step {
         report_tns -min
 
         # Repair hold at the fast corner
-        # The 10 ps margin covers the difference to flat timing across both levels.
-        repair_timing -hold -hold_margin 10
+        # The margin covers the difference to flat timing across both levels (about 5 ps) and what
+        # routing takes from the placement estimate: with 10 ps, the routed tile whose results are
+        # sized for 20 fF ended 3.4 ps short at the fast corner after extraction.
+        repair_timing -hold -hold_margin 20
         detailed_placement
         estimate_parasitics -placement
         report_worst_slack -min
