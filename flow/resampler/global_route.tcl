@@ -10,11 +10,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Route globally, with room kept on M2 for pin access
 # Above M2 the top needs nearly every track east of the tiles, where the bank pins, the rotator and
-# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%. Over the
-# tiles the supply vias from their M6 pins to the M8 straps take M7 tracks that global routing does
-# not see. Since those vias are split into single cuts 0.5 um apart, each takes one M7 track for
-# the height of a pad, so M7 keeps a reserve of 10%; with whole-length arrays it needed 30%, and
-# the clock nets that cross the tile column on M7 overflowed in the channels.
+# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%. M7 keeps
+# 10%. When the tiles' M6 supply pins reached M8 through via arrays as long as the pins, whose M7
+# pads global routing did not see, M7 needed 30%, and the clock nets that cross the tile column
+# on M7 overflowed in the channels; the tiles now take their supply through M7 straps.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M6 0.05
 set_global_routing_layer_adjustment M7 0.10
