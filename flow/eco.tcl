@@ -7,12 +7,19 @@
 # goes on from the standing wires.
 set setup_slack [sta::worst_slack_cmd max]
 puts "eco: worst setup slack [sta::format_time $setup_slack 2] after extraction"
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
-if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 5
+set slew_round [expr {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)}]
+if {$slew_round || $setup_slack < 0.0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$slew_round} {
+        repair_design -slew_margin 10
+    }
+    if {$setup_slack < 0.0} {
+        repair_timing -setup -setup_margin 5
+    }
+    detailed_placement
+    global_route -end_incremental
+    source $::env(FLOW_DIR)/route_finish.tcl
+} else {
+    puts "eco: no repair needed"
 }
-detailed_placement
-global_route -end_incremental
-source $::env(FLOW_DIR)/route_finish.tcl

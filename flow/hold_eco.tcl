@@ -5,6 +5,25 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(LEVEL_DIR)/final.spef
+
+# Give the registers behind the chip's input ports a wider hold margin
+# A path from a port sees only its capture clock, so a difference between this extraction and
+# sign-off's shows there in full: sign-off read the top's ADC port registers 12.7 ps worse than
+# this session. PORT_HOLD_MARGIN ps go on top of the constraints' 8 ps of hold uncertainty at
+# their clock pins, for this repair only. The tile's ports face the top's feeders, whose hold the
+# flat timing across both levels checks.
+set port_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 0}]
+if {$port_margin > 0} {
+    set port_clock_pins {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {2 * $port_margin}]] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        lappend port_clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock"]
+    }
+    if {[llength $port_clock_pins]} {
+        set_clock_uncertainty -hold [expr {8 + $port_margin}] $port_clock_pins
+    }
+    puts "hold eco: [llength $port_clock_pins] registers behind input ports get $port_margin ps more hold margin"
+}
 set hold_slack [sta::worst_slack_cmd min]
 puts "hold eco: worst hold slack [sta::format_time $hold_slack 2] at the fast corner after extraction"
 

@@ -50,14 +50,18 @@ $(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.t
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/global_route.tcl,global_route,$(TOP_DIR)/cts.odb,$(TOP_ENV) ROUTE_OVERFLOW=$(ROUTE_OVERFLOW))
 
-# Detailed routing, with the extracted timing of the routed top, then hold repair at the fast corner
-# in a session of its own
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT))
+# Detailed routing, with the extracted timing of the routed top and a setup round on it, then hold
+# repair at the fast corner in a session of its own
+# The registers behind the top's input ports keep 15 ps more hold after routing, since sign-off's
+# extraction read them 12.7 ps worse than the flow's.
+PORT_HOLD_MARGIN := 15
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
-	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 

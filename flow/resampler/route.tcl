@@ -9,3 +9,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 source $::env(FLOW_DIR)/route_finish.tcl
+
+# Repair setup on the extracted timing, without the slew round
+# On the top, the slew round buffered 454 long wires by the placement estimate and left setup
+# 20 ps worse after routing, so ECO_SLEW is 0 here.
+set ::env(ECO_SLEW) 0
+source $::env(FLOW_DIR)/eco.tcl
