@@ -343,94 +343,6 @@ proc output_net {block inst} {
     return $net
 }
 
-# Start each chain that enters a block with a register beside its scan input
-# A tile's scan input stands up to 200 um from the scan pins, more than the port budget of half
-# the period can cross, so the register of this level nearest the pin takes the chain's first
-# place and drives the tile's scan input instead. It leaves its own chain, whose neighbours close
-# up, and no chain gives up its last register.
-proc port_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-array set head {}
-set taken_heads {}
-for {set chain 0} {$chain < $chain_index} {incr chain} {
-    if {![info exists chain_block($chain)]} {
-        continue
-    }
-    # Find the block pin that the scan input reaches, through the port's buffers
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set first_net $port_net
-    set net $port_net
-    set buffers {}
-    set block_pin ""
-    for {set depth 0} {$depth < 64 && $block_pin eq ""} {incr depth} {
-        set loads [port_loads $net]
-        if {[llength $loads] != 1} {
-            break
-        }
-        set load [lindex $loads 0]
-        set inst [$load getInst]
-        if {[[$inst getMaster] isBlock]} {
-            set block_pin $load
-        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-            if {$depth == 0} {
-                set first_net [[$inst findITerm Y] getNet]
-            } else {
-                lappend buffers $inst
-            }
-            set net [[$inst findITerm Y] getNet]
-        } else {
-            break
-        }
-    }
-    if {$block_pin eq ""} {
-        error "scan stitch: scan_in\[$chain\] reaches no block pin through buffers alone"
-    }
-
-    # Take the nearest register of the chain's domain that ends no chain
-    set domain $flop_domain([[lindex $chains($chain) end] getName])
-    set best ""
-    set best_distance ""
-    for {set other 0} {$other < $chain_index} {incr other} {
-        set order $chains($other)
-        if {[llength $order] < 2 || $flop_domain([[lindex $order end] getName]) ne $domain} {
-            continue
-        }
-        foreach inst [lrange $order 0 end-1] {
-            lassign [inst_center $inst] x y
-            set distance [expr {abs($x - $port_x(scan_in,$chain)) + abs($y - $port_y(scan_in,$chain))}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-                set best_chain $other
-            }
-        }
-    }
-    set index [lsearch -exact $chains($best_chain) $best]
-    set chains($best_chain) [lreplace $chains($best_chain) $index $index]
-    set head($chain) $best
-
-    # Feed the head register from the port's input buffer, and the block pin from the register
-    $block_pin disconnect
-    foreach inst $buffers {
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL" && [$output getITermCount] == 0 && [$output getBTermCount] == 0} {
-            odb::dbNet_destroy $output
-        }
-    }
-    set head_input($chain) $first_net
-    set head_output [output_net $block $best]
-    $block_pin connect $head_output
-    puts [format "scan stitch: chain %d starts at %s, %.1f um from its scan input" $chain [$best getName] [expr {$best_distance / $units}]]
-}
-
 # Move each scan output along its edge to the end of its chain
 # In functional mode a scan output is timed from the chain's last register at half the period,
 # and the chains of the east band end some 350 um from the scan pins below the west band. Each
@@ -516,14 +428,6 @@ for {set chain 0} {$chain < $chain_index} {incr chain} {
 # Connect each flop's SI to the previous flop's output
 set links 0
 for {set chain 0} {$chain < $chain_index} {incr chain} {
-    if {[info exists head($chain)]} {
-        set si [$head($chain) findITerm SI]
-        if {[$si getNet] ne "NULL"} {
-            $si disconnect
-        }
-        $si connect $head_input($chain)
-        incr links
-    }
     set previous $chain_input($chain)
     foreach inst $chains($chain) {
         set si [$inst findITerm SI]
@@ -587,18 +491,16 @@ foreach net [lsort -unique $ties] {
 }
 
 # Write the chain list for the shift simulation
-# A chain that runs through a block names the block and the count of this level's registers that
-# come before it, listed first. The block's own list follows them, then the rest of this level's.
+# A chain that continues a block's chain names the block, whose own list comes first.
 # Every SDFH flop has only QN, so each stage inverts and a chain of odd length inverts its pattern.
 set list_file [open $::env(LEVEL_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_index} {incr chain} {
-    set heads [expr {[info exists head($chain)] ? [list $head($chain)] : {}}]
-    set line "chain $chain scan_in\[$chain\] scan_out\[$chain\] [expr {[llength $heads] + [llength $chains($chain)]}]"
+    set line "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $chains($chain)]"
     if {[info exists chain_block($chain)]} {
-        append line " after $chain_block($chain) head [llength $heads]"
+        append line " after $chain_block($chain)"
     }
     puts $list_file $line
-    foreach inst [concat $heads $chains($chain)] {
+    foreach inst $chains($chain) {
         puts $list_file [$inst getName]
     }
 }

@@ -22,8 +22,7 @@ def read_chains(path):
                 continue
             if fields[0] == "chain":
                 after = fields[6] if len(fields) > 6 and fields[5] == "after" else None
-                head = int(fields[8]) if len(fields) > 8 and fields[7] == "head" else 0
-                chains.append({"index": int(fields[1]), "length": int(fields[4]), "flops": [], "after": after, "head": head})
+                chains.append({"index": int(fields[1]), "length": int(fields[4]), "flops": [], "after": after})
             else:
                 chains[-1]["flops"].append(fields[0].replace("\\", ""))
     for chain in chains:
@@ -143,8 +142,7 @@ def join_block_chains(chains, netlist, level, block, block_chains):
     for chain in chains:
         if chain["after"] is None:
             continue
-        heads = chain["flops"][:chain["head"]]
-        own = chain["flops"][chain["head"]:]
+        own = chain["flops"]
         net = scan_input[own[0]] if own else f"scan_out[{chain['index']}]"
         for _ in range(64):
             if net in block_output or net not in buffer_input:
@@ -156,10 +154,10 @@ def join_block_chains(chains, netlist, level, block, block_chains):
         if instance != chain["after"]:
             raise SystemExit(f"chain {chain['index']} follows {instance}, but its list names {chain['after']}")
         segment = [(instance, flop) for flop in block_chains[bit]["flops"]]
-        chain["flops"] = heads + segment + own
+        chain["flops"] = segment + own
         chain["length"] += len(segment)
         print(f"scan shift: chain {chain['index']} runs through {instance} chain {bit}, "
-              f"{len(heads)} + {len(segment)} + {len(own)} flops")
+              f"{len(segment)} + {len(own)} flops")
 
 
 def write_setup(path, level, chains, ports, clocks):

@@ -15,13 +15,17 @@ module scan_shift_tb;
   int flop_errors = 0;
   int first_error [CHAINS];
   bit chain_failed [CHAINS];
-  bit stream [CHAINS][$];
+
+  // Keep the shifted bits as one queue of words, one word per edge
+  // Do not use an array of queues. Where its size is not a power of two, Verilator 5.046 pushes every
+  // chain's bit into every queue, which failed all 17 chains of the top.
+  logic [CHAINS-1:0] stream [$];
 
   // Compare one flop with the bit that must sit in it
   // Flop j has inverted the bit j + 1 times, since each scan flop passes SI to QN inverted.
   task automatic check_flop(int chain, int position, logic value);
-    int shifted = stream[chain].size();
-    logic expected = stream[chain][shifted - 1 - position] ^ logic'((position + 1) % 2);
+    int shifted = stream.size();
+    logic expected = stream[shifted - 1 - position][chain] ^ logic'((position + 1) % 2);
     if (value !== expected) begin
       chain_failed[chain] = 1'b1;
       if (flop_errors < 20) begin
@@ -61,7 +65,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_count >= LENGTH[chain]) begin
           logic expected;
-          expected = stream[chain][edge_count - LENGTH[chain]] ^ logic'(LENGTH[chain] % 2);
+          expected = stream[edge_count - LENGTH[chain]][chain] ^ logic'(LENGTH[chain] % 2);
           if (scan_out_value[chain] !== expected) begin
             chain_failed[chain] = 1'b1;
             if (first_error[chain] < 0) begin
@@ -73,8 +77,8 @@ module scan_shift_tb;
           end
         end
         scan_in_value[chain] = 1'($urandom);
-        stream[chain].push_back(scan_in_value[chain]);
       end
+      stream.push_back(scan_in_value);
       if (edge_count % 1000 == 0) begin
         $display("scan shift: %0d edges", edge_count);
       end
