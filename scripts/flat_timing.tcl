@@ -167,12 +167,45 @@ with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoint
 set stream [open $report_dir/$tag.constraints.rpt w]
 puts $stream $setup_text
 close $stream
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $setup_text -> unconstrained
-figure unconstrained_endpoints $unconstrained
-if {$unconstrained > 0} {
-    set listed [lsearch -all -inline -regexp [split $setup_text \n] {^\s+\S+/\S+$}]
-    fail "$unconstrained unconstrained endpoints, first [join [lmap pin [lrange $listed 0 2] {string trim $pin}] {, }]"
+set reported 0
+regexp {There are ([0-9]+) unconstrained endpoints} $setup_text -> reported
+set listed {}
+set inside 0
+foreach line [split $setup_text \n] {
+    if {[string match {*unconstrained endpoints*} $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s+(\S+)$} $line -> name]} {
+        lappend listed $name
+    } else {
+        set inside 0
+    }
+}
+if {[llength $listed] != $reported} {
+    fail "check_setup reported $reported unconstrained endpoints but listed [llength $listed]"
+}
+
+# Set apart the inputs that drive nothing
+# The AHB slave reads only the address, transfer and data bits that its registers use, so some
+# inputs have no load at all, and the timer lists them with the endpoints.
+set unread {}
+set unconstrained {}
+foreach name $listed {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            lappend unread $name
+            continue
+        }
+    }
+    lappend unconstrained $name
+}
+if {[llength $unread]} {
+    puts "note: [llength $unread] inputs drive nothing and end no path: [join $unread {, }]"
+}
+figure unconstrained_endpoints [llength $unconstrained]
+if {[llength $unconstrained] > 0} {
+    fail "[llength $unconstrained] unconstrained endpoints, first [join [lrange $unconstrained 0 2] {, }]"
 }
 
 # Report the worst setup and hold slack
