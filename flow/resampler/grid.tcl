@@ -40,7 +40,8 @@ set strip_straps [expr {int(($core_right - 0.5 - $core_left - $strip_offset) / 2
 
 # Build M1 and M2 rails under the cells and the M8 and M9 mesh
 # M8 straps cover every tile M6 pin, whose nets alternate 2.7 um apart. At that pitch 1.7 um is the
-# widest strap that keeps the 1 um spacing of wide M8, and 4.4 um the widest M9 strap.
+# widest strap that keeps the 1 um spacing of wide metal, on M8 and on M9 alike, both of which allow
+# at most 2 um of width.
 # The rails run parallel to M8, so thin M5 straps carry them up to the mesh, at 2.7 um in the bands.
 # The strip east of the banks is fed from one side only, so its M5 straps are doubled again.
 define_pdn_grid -name top -voltage_domains CORE
@@ -49,7 +50,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch [expr {$mesh_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch [expr {$mesh_pitch / 2}] -offset $strip_offset -number_of_straps $strip_straps
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {2.7 - $mesh_width}] -pitch [expr {$mesh_pitch / 2}] -offset $mesh_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 4.4 -spacing [expr {$mesh_pitch / 2 - 4.4}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {2.7 - $mesh_width}] -pitch [expr {$mesh_pitch / 2}] -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
@@ -59,9 +60,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Reach the tiles' M6 pins from M8 through M7 straps over each tile
 # M6 pins and M8 straps run side by side, so a direct via between them needs an M7 pad as long as
 # the overlap, over M7's maximum width, and split single cuts leave M7 pads under its minimum
-# height. Thin M7 straps cross both instead. The M6 to M7 cuts stand 78 nm apart for V6 spacing.
+# height. M7 straps cross both instead, 0.544 um wide every 2.7 um, so that the current of a tile
+# pin travels at most 1.35 um along it. The M6 to M7 cuts stand 78 nm apart for V6 spacing.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells resampler_tile
-add_pdn_stripe -grid tiles -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
 
@@ -74,56 +76,5 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 pdngen
-
-# Remove the M5 to M8 stacks that fit a single cut
-# Where an M8 strap leaves the core, its overlap with the M5 straps holds one row of cuts, whose M7
-# pad falls under M7's minimum height of 44 nm. Their V6 and V7 cuts are taken out.
-set least [expr {round(0.044 * $units)}]
-set stacks {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-                continue
-            }
-            foreach shape [[$box getBlockVia] getBoxes] {
-                if {[[$shape getTechLayer] getName] eq "M7" && [$shape yMax] - [$shape yMin] < $least} {
-                    lappend stacks [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-                }
-            }
-        }
-    }
-}
-set removed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-                continue
-            }
-            set layers [lmap shape [[$box getBlockVia] getBoxes] {[$shape getTechLayer] getName}]
-            if {"V6" ni $layers && "V7" ni $layers} {
-                continue
-            }
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach stack $stacks {
-                lassign $stack stack_net stack_x stack_y
-                if {$stack_net eq $net && abs($x - $stack_x) < $units / 10 && abs($y - $stack_y) < $units / 10} {
-                    odb::dbSBox_destroy $box
-                    incr removed
-                    break
-                }
-            }
-        }
-    }
-}
-puts "top grid: [llength $stacks] single-cut stacks at the core's edge, $removed cuts removed"
 
 save_stage grid
