@@ -8,14 +8,16 @@
 set setup_slack [sta::worst_slack_cmd max]
 puts "eco: worst setup slack [sta::format_time $setup_slack 2] after extraction"
 set slew_round [expr {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)}]
-if {$slew_round || $setup_slack < 0.0} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set setup_round [expr {$setup_slack < $setup_margin * 1e-12}]
+if {$slew_round || $setup_round} {
     remove_fillers
     global_route -start_incremental
     if {$slew_round} {
         repair_design -slew_margin 10
     }
-    if {$setup_slack < 0.0} {
-        repair_timing -setup -setup_margin 5
+    if {$setup_round} {
+        repair_timing -setup -setup_margin [expr {max(5, $setup_margin)}]
     }
     detailed_placement
     global_route -end_incremental

@@ -10,19 +10,47 @@ read_spef $::env(LEVEL_DIR)/final.spef
 # A path from a port sees only its capture clock, so a difference between this extraction and
 # sign-off's shows there in full: sign-off read the top's ADC port registers 12.7 ps worse than
 # this session. PORT_HOLD_MARGIN ps go on top of the constraints' 8 ps of hold uncertainty at
-# their clock pins, for this repair only. The tile's ports face the top's feeders, whose hold the
-# flat timing across both levels checks.
+# their clock pins, for this repair only. The banks are left out, since they are clocked ahead of
+# the registers, and so are the ports in PORT_HOLD_SKIP, whose setup has no room for hold buffers.
+# The tile's ports face the top's feeders, whose hold the flat timing across both levels checks.
 set port_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 0}]
 if {$port_margin > 0} {
     set port_clock_pins {}
-    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {2 * $port_margin}]] {
+    set skipped [expr {[info exists ::env(PORT_HOLD_SKIP)] ? $::env(PORT_HOLD_SKIP) : ""}]
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni $skipped} {
+            lappend ports $port
+        }
+    }
+    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {2 * $port_margin}]] {
         set register [get_cells -of_objects [get_property $path endpoint]]
+        if {[[[ord::get_db] findMaster [get_property $register ref_name]] isBlock]} {
+            continue
+        }
         lappend port_clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock"]
     }
     if {[llength $port_clock_pins]} {
         set_clock_uncertainty -hold [expr {8 + $port_margin}] $port_clock_pins
     }
     puts "hold eco: [llength $port_clock_pins] registers behind input ports get $port_margin ps more hold margin"
+
+    # Give the core chains' scan outputs twice that margin
+    # An output's hold counts against the registers' mean clock arrival, which across both levels,
+    # with the tiles' registers in, stood 30 ps later at the fast corner than at this level alone.
+    # Each chain's last register stands beside its scan output, the shortest output path of the
+    # top. Giving every output the margin took 13,331 hold buffers and cost 30 ps of setup. The
+    # constraints keep the core clock's reference in the variable core.
+    set names {}
+    set chains [llength [get_ports -quiet {scan_out[*]}]]
+    for {set chain 0} {$chain < $chains - 1} {incr chain} {
+        lappend names "scan_out\[$chain\]"
+    }
+    set outputs [get_ports -quiet $names]
+    if {[llength $outputs]} {
+        set_output_delay {*}$::core -min [expr {-2 * $port_margin}] -add_delay $outputs
+    }
+    puts "hold eco: [llength $outputs] scan outputs of the core chains get [expr {2 * $port_margin}] ps more hold margin"
 }
 set hold_slack [sta::worst_slack_cmd min]
 puts "hold eco: worst hold slack [sta::format_time $hold_slack 2] at the fast corner after extraction"

@@ -53,15 +53,18 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
 # Detailed routing, with the extracted timing of the routed top and a setup round on it, then hold
 # repair at the fast corner in a session of its own
 # The registers behind the top's input ports keep 15 ps more hold after routing, since sign-off's
-# extraction read them 12.7 ps worse than the flow's.
+# extraction read them 12.7 ps worse than the flow's. eq_ready is left out: it drives the read
+# side's enables and clock gates directly within its 296 ps budget, and hold buffers for the margin
+# took 20 ps more than its setup had.
 PORT_HOLD_MARGIN := 15
+PORT_HOLD_SKIP := eq_ready
 
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN))
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
-	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)")
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 

@@ -12,6 +12,9 @@ source $::env(FLOW_DIR)/route_finish.tcl
 
 # Repair setup on the extracted timing, without the slew round
 # On the top, the slew round buffered 454 long wires by the placement estimate and left setup
-# 20 ps worse after routing, so ECO_SLEW is 0 here.
+# 20 ps worse after routing, so ECO_SLEW is 0 here. Setup is repaired to a margin of 12 ps: the
+# hold round that follows costs a few, and across both levels, with the tiles' registers in the
+# mean clock arrival, the input ports' paths read up to 9 ps worse than at this level alone.
 set ::env(ECO_SLEW) 0
+set ::env(ECO_SETUP_MARGIN) 12
 source $::env(FLOW_DIR)/eco.tcl
