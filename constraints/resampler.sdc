@@ -128,12 +128,14 @@ for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
 # is bounded to one core period and has no hold check. Its input budget is referenced to a
 # register clock pin at the tree's mean arrival, so the launch already holds the tree's latency,
 # and the capture clock's latency counts too: the bound is then one period behind the pin budget.
-# In scan shift the reset is held inactive and its port budget is half of the 10 ns period, so
-# there the bound is one shift period.
-# Bound the asynchronous core reset to one period of the mode's clock
-set_max_delay $core_period -from [get_ports core_rst_n]
-# Drop its hold check, since the synchronizer samples it at any time
-set_false_path -hold -from [get_ports core_rst_n]
+# In scan shift the reset is held inactive and its port budget is half of the 10 ns period, which
+# a bound of one functional period cannot hold, so there it is timed as a plain input.
+if {$mode ne "shift"} {
+    # Bound the asynchronous core reset to one period
+    set_max_delay 740.7 -from [get_ports core_rst_n]
+    # Drop its hold check, since the synchronizer samples it at any time
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # Fabric to core: register requests, held register data and the registered fabric reset pass
 # through two-flop synchronizers or are held stable for them, so each path is bounded to one

@@ -6,6 +6,13 @@ source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(LEVEL_DIR)/final.spef
 
+# Time the hold of the ports named in PLAIN_HOLD_PORTS as scan shift does
+# The functional constraints drop the hold check of the asynchronous core reset, but in scan shift
+# it is a plain input, and sign-off read its hold into the synchronizer 77 ps short there.
+if {[info exists ::env(PLAIN_HOLD_PORTS)] && $::env(PLAIN_HOLD_PORTS) ne ""} {
+    unset_path_exceptions -hold -from [get_ports $::env(PLAIN_HOLD_PORTS)]
+}
+
 # Give the registers behind the chip's input ports a wider hold margin
 # A path from a port sees only its capture clock, so a difference between this extraction and
 # sign-off's shows there in full: sign-off read the top's ADC port registers 12.7 ps worse than

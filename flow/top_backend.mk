@@ -59,12 +59,15 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/stamps/global_route
 PORT_HOLD_MARGIN := 15
 PORT_HOLD_SKIP := eq_ready
 
+# The core reset's hold is repaired as scan shift times it, where it is a plain input.
+PLAIN_HOLD_PORTS := core_rst_n
+
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP))
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP) $(PLAIN_HOLD_PORTS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
-	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)" PLAIN_HOLD_PORTS="$(PLAIN_HOLD_PORTS)")
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 
