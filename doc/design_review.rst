@@ -168,5 +168,69 @@ run is in the README and in ``runs/``.
      - The top draws 789 mW on 0.097 mm2, about five times the power
        density that the drop estimate took, so the static drop reads 13%
        on VDD against a share of 1.7%.
-     - None yet; listed as a miss.
-     - Sign-off ir check of the top (runs/2026-12-23-top-signoff.rst)
+     - A denser supply mesh (DR25) took the own drop check of both levels
+       from 15.2% to 3.9%, and of the top's share from 16.9% to 2.1%. What
+       remains is listed as a miss (DR26).
+     - Sign-off ir check of the top (runs/2026-12-23-top-signoff.rst,
+       runs/2026-12-24-top-timing.rst)
+   * - DR22
+     - serious
+     - The west band's logic fills its rows at the placer's density target,
+       and the channels between the tiles held four rows each once the tiles'
+       2 um keep-outs were taken off, so the phase accumulator's copies and a
+       feeder spilled along a channel to the east band (placed -327 ps,
+       routed -347 ps).
+     - The tiles keep two rows above and below instead of 2 um, so each
+       channel holds 15 rows beside the tiles' pins, and placement aims at
+       a density of 0.80.
+     - Top placement and routing, runs X1 to X8
+       (runs/2026-12-24-top-timing.rst)
+   * - DR23
+     - serious
+     - The tile's result budget of 200 ps left out the three AO32 levels of
+       the rotator's fine stage ahead of its registers, and its result
+       buffers were sized for 3 fF, so results left the tile with up to
+       0.74 ns of slew and missed the fine stage.
+     - Results are budgeted 335 ps and sized for 20 fF.
+     - Sign-off electrical and slack checks of the top; flat timing out of
+       the tiles
+   * - DR24
+     - moderate
+     - The scan outputs stood below the west band, but nine chains end in the
+       east band, 350 um away, and a scan output is timed at half the period
+       in func mode too.
+     - The stitch moves each scan output along the south edge below its
+       chain's last register.
+     - Sign-off output_setup items of the top
+   * - DR25
+     - serious
+     - The banks' grid stopped 2 um round each bank, 14 nm short of the
+       first rail row above each bank row, which then reached M5 only at the
+       ends of the bank band (118 mV). The M5 to M8 via stacks broke V6
+       spacing and the M6 maximum width, and the tiles' M6 to M8 arrays the
+       M7 maximum width.
+     - The banks' grid stops 1.9 um round them. M5 straps every 2.7 um,
+       three more east of the banks, M8 and M9 straps of 1.7 um every 2.7 um
+       (M8 over every tile supply pin), via stacks with a cut pitch and at
+       most six rows, and the tiles reached through M7 straps of 0.544 um.
+     - Own drop check; sign-off grid, ir and drc checks of the top
+   * - DR26
+     - serious
+     - Sign-off adds the 1.5 mW per bank of the limits to the 7.2 mW that the
+       bank's Liberty gives, so each bank counts 8.7 mW and the bank band
+       about 26 W/mm2. The drop estimate of DR12 took 1.5 mW per bank in
+       all, so the limit as written does not state that assumption.
+     - None in the design; listed as a miss and as a possible misstatement
+       of the limits.
+     - Sign-off ir check of the top
+   * - DR27
+     - moderate
+     - Hold at the registers behind input ports read 12.7 ps worse in
+       sign-off than in the flow's own extraction, since a port path sees
+       only its capture clock. In scan shift the asynchronous core reset
+       was timed for hold into its synchronizer (-77 ps).
+     - The hold round after routing keeps 15 ps more at those registers
+       (the banks and eq_ready aside, whose setup has no room), and repairs
+       the core reset's hold as scan shift times it, where the reset is a
+       plain input.
+     - Sign-off hold items of the top

@@ -280,38 +280,56 @@ east, and lane positions run from north to south in every region.
      - Width at L = 5
      - Contents
    * - West band
-     - 37.8 um
+     - 49.2 um
      - ADC pins and port registers in sample order, sample history, phase
        accumulator, feeder t beside tile t, registers and AHB block with the
        south pins at its south end
    * - Tile column
-     - 325.1 um
+     - 308.1 um
      - u_tile0 (north) to u_tile7 (south) in R0, inputs west and results
-       east, plain channels of 6.21 um and an 11.61 um clock channel between
+       east, plain channels of 5.13 um and a 10.53 um clock channel between
        u_tile3 and u_tile4
    * - East band
-     - 74.5 um
-     - rotator strip (16.7 um), the bank block of eight rows of five banks
-       (50.4 um, row r beside tile r), read side and equalizer pins
+     - 81.9 um
+     - rotator strip (21.8 um), the bank block of eight rows of five banks
+       (50.4 um, row r beside tile r), read side (9.7 um) and equalizer pins
 
 The tiles stand at whole multiples of the 5.4 um strap pitch, so that every
 tile's M6 supply pins lie under the top's M8 straps. Each bank has a 2 um
 keep-out, and the keep-outs of a bank row abut, because a gap between them
-would only hold rows too narrow for the registers that the banks need.
+would only hold rows too narrow for the registers that the banks need. The
+tiles keep 2 um at their west and east edges, where their pins are, and two
+rows (0.54 um) above and below, so that each plain channel holds 15 rows.
 
 The outline follows from the utilizations. The tile core is sized so that the
-tile's scan netlist fills 68% of it, which gives a die of 325.1 x 20.8 um. The
-top die (439.6 x 219.8 um) is sized so that the top's scan netlist fills 62%
+tile's scan netlist fills 68% of it, which gives a die of 308.1 x 21.9 um. The
+top die (440.6 x 220.3 um) is sized so that the top's scan netlist fills 50%
 of what the tile column, the banks with their keep-outs and the channels
-leave (16,835 um2). The band widths divide that area by the cell area of each
-band's logic. The rows between the banks count first as room for the read
-side, whose registers sit beside the banks, and the west band and the rotator
-share the rest of the width.
+leave (20,774 um2). This misses the 62% of the requirements: the top's cells
+grow by about 40% through repair, clock trees and hold buffers, and at 62%
+global routing overflowed (see the review table, DR20). The band widths
+divide the area left by the cell area of each band's logic.
 
 The clock channel's rows are cut back to the bands and the channel is
 blocked, so that it carries only the trunk and the few nets from west to
-east. The plain channels keep their rows, which the west band's repair
-buffers use.
+east. Soft placement blockages keep the middle of the plain channels free of
+cells and leave 80 um open at their west ends, beside the tiles' inputs, and
+30 um at their east ends, beside the results. The west ends take the feeders
+and the phase accumulator's copies that the west band cannot hold beside
+their tiles. Full channels drew a fifth of the top's cells into strings
+across the column, whose wires overflowed global routing.
+
+Before the clock trees are built, placement times the tiles' clock pins
+250 ps ahead of the registers (the tile's tree budget) and the banks' pins
+80 ps ahead, as the trees will deliver them.
+
+The top's supply grid has M1 and M2 rails along the rows, M5 straps every
+2.7 um (three more east of the banks), and M8 and M9 straps of 1.7 um every
+2.7 um, the widest that keeps the 1 um spacing of wide metal. Every tile M6
+supply pin lies under an M8 strap of its net, and M7 straps of 0.544 um
+every 2.7 um over each tile join the two. M5 straps over each bank reach its
+M4 supply pins. The supply enters on M9 at bump pads of 16 um, 40 um apart
+for each rail (DR12).
 
 Clocks, resets and modes
 ------------------------
@@ -376,3 +394,10 @@ Test
 Every flop except the reset and handshake synchronizers is a scan flop. The
 chains are stitched by location inside each level and each clock domain.
 Every clock gate takes test_mode on its test-enable pin.
+
+The top has 17 chains: 16 on core_clk, each through one chain of a tile
+and then through a slice of the top's registers, and one on ahb_hclk. The
+scan pins stand on the south edge. Each scan output stands below the last
+register of its chain, and each chain ends at the south end of its slice,
+since in func mode the scan ports are timed at half the period like every
+other port.

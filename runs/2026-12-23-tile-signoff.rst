@@ -99,3 +99,35 @@ round now mends with a 10% margin. The run of
 
 ``--record`` rewrote the tile's rows of ``runs/signoff.csv``; this run's report
 is the one that the top's levels check reads.
+
+Fourth run, results sized for the rotator
+-----------------------------------------
+
+The tile's results are now sized for 20 fF and budgeted 335 ps, and the tile
+repairs hold with a 20 ps margin (``runs/2026-12-24-top-timing.rst``). Its
+synthesis changed with the constraints, so its outline became 308.1 x
+21.9 um. The run of ``signoff run signoff/resampler_tile.toml --record`` on
+the layout of commit 6bd9944, built by make at 8 threads, gave::
+
+  SIGNOFF PASS resampler_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst over modes and corners
+     - +16.9 ps
+   * - Hold slack, worst over modes and corners
+     - +8.9 ps
+   * - Cells at synthesis
+     - 28,571
+   * - Cell area, core area, die area
+     - 4,917.8, 6,347.5 and 6,724.5 um2
+   * - Wire length
+     - 232,391 um
+   * - Power (sign-off's own reading)
+     - 38.0 mW
+
+``--record`` rewrote the tile's rows of ``runs/signoff.csv``.

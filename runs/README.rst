@@ -179,3 +179,63 @@ columns stay empty until a level is routed.
      - 0
      - 100,671
      - 49.8% at floorplan
+   * - Top, channel rows and density 0.80 (X4)
+     - resampler
+     - detailed routing, extracted
+     - -115.5 (placed -129.1)
+     - -21,083
+     - +5.1 slow, -6.3 fast
+     - 109
+     - 0
+     - 94,200
+     - 49.9% at floorplan
+   * - Top, tile results for the rotator, scan outputs moved (X5)
+     - resampler
+     - detailed routing, extracted
+     - -29.0
+     - -1,175
+     - -0.5 slow, -6.1 fast
+     - 108
+     - 0
+     - not read
+     - 49.9% at floorplan
+   * - Tile, results sized for 20 fF and budgeted 335 ps
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +11.4 (sign-off +16.9)
+     - 0
+     - +10.5 fast (sign-off +8.9)
+     - none
+     - 0
+     - 35,183
+     - 68% at floorplan
+   * - Top, X8 (sign-off)
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +9.8 (sign-off +21.0)
+     - 0
+     - +16.8 slow, +2.2 fast (sign-off -77.3 shift, -10.5 fast)
+     - 75
+     - 0
+     - 100,162
+     - 49.9% at floorplan
+   * - Top at 62%, tile kept at 77 rows (U62b)
+     - resampler
+     - detailed routing, stopped
+     - +8.7 after the trees
+     - not read
+     - not read
+     - 301
+     - 8 to 170, not converging
+     - not read
+     - 62.0% at floorplan
+   * - Top, commit c27f970 (C50n)
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +10.4 (stitched placement -205.6)
+     - 0
+     - +16.8 slow, +1.5 fast with the port margin
+     - 32
+     - 0
+     - 105,598
+     - 49.9% at floorplan

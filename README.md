@@ -12,9 +12,9 @@ and the AHB-Lite registers. The sizing parameter LANES_PER_TILE is 5 (see
 
 ![Routed top](doc/images/resampler_routed.png)
 
-The picture is the routed top of commit 9f53be9 (tiles in the middle column,
-banks in the east band, ADC pins west, equalizer pins east), drawn by
-`flow/picture.tcl` from its final DEF.
+The picture is the routed top (tiles in the middle column, banks in the east
+band, ADC pins west, equalizer pins east), drawn by `flow/picture.tcl` from
+its final DEF.
 
 ## Status
 
@@ -22,13 +22,17 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation and no unrouted net. The tile passes the sign-off
 command in full (SIGNOFF PASS resampler_tile, 26 passed,
 `runs/2026-12-23-tile-signoff.rst`). The top's full sign-off run ends with
-SIGNOFF OPEN (25 passed; open: ir, drc, slack, electrical;
-`runs/2026-12-23-top-signoff.rst`, commit abb055b); its timing misses by far.
-Every miss stands in `signoff/pending`. The RTL is frozen at commit
-777607e (`runs/2026-12-23-rtl-freeze.rst`).
+SIGNOFF OPEN, 28 passed, open: ir (`runs/2026-12-24-top-signoff.rst`): its
+timing, electrical, DRC, LVS, grid, equivalence and every other check pass,
+and its static drop misses the top's share. Every miss stands in
+`signoff/pending`. The RTL is frozen at commit 777607e
+(`runs/2026-12-23-rtl-freeze.rst`); this pass changed no RTL. How the top's
+timing, supply grid and hold were closed is in
+`runs/2026-12-24-top-timing.rst`, and the project's own checks in
+`runs/2026-12-24-own-checks.rst`.
 
-Figures are from the flow and runs of commit 9f53be9 unless a row says
-otherwise.
+Figures are from the flow of commit c27f970, built by make at 8 threads,
+unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,25 +40,29 @@ otherwise.
 | Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL |
 | Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Four-state run after reset | no unknown control output | pass | `scripts/four_state.sh` |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile sign-off run |
-| Tile routed setup and hold | no negative slack | +8.4 ps and +2.0 ps | tile sign-off run |
-| Top routed setup and hold, slow corner | no negative slack | **-347.0 ps and -143.2 ps (open)** | route stage, extracted |
-| Top placed setup slack, slow corner | at least -37 ps | **-327.0 ps (open)** | place stage |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +16.9 ps, hold +8.9 ps | tile sign-off, `runs/2026-12-23-tile-signoff.rst` |
+| Top sign-off | SIGNOFF PASS | **OPEN, 28 passed, open: ir**; setup +14.2 ps, hold +0.6 ps over every mode and corner | top sign-off, `runs/2026-12-24-top-signoff.rst` |
+| Top routed setup and hold, slow corner | no negative slack | +10.4 ps and +16.8 ps; fast corner hold +1.5 ps with a 15 ps margin at the port registers | route stage, extracted |
+| Top placed setup slack, slow corner | at least -37 ps | **-205.6 ps after the scan stitch (open)**, on the scan inputs into the tiles; functional paths -18.3 ps | stitch stage |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | route stages |
-| Top utilization at floorplan | 62% | **49.8% (open: planned at 50%)** | floorplan stage |
+| Top utilization at floorplan | 62% | **49.9% (open: planned at 50%)** | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival, top registers / tile pins / banks | one target within 60 ps, banks about 80 ps early | registers 403 to 444 ps (mean 415), tile pins 190 ps, banks 342 ps (73 ps early) after the tree; flat across both levels after routing: skew 206.5 ps, 96 flops off target, insertion 610 ps (**open**) | top tree stage |
-| Static IR drop, top share | 1.7% | **13.0% VDD, 9.3% VSS by sign-off; own check 15.2% and 7.6% across both levels (open)** | top sign-off run |
-| Idle and partial-load power | 14% and 82% | idle 0.96%, partial 78.2% on the routed netlists | `scripts/power_ratios.sh` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.8% gated, 12.7% SLVT on the routed databases | `scripts/layout_shares.tcl` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 45.3 ps, insertion 434.8 ps, no flop off the 383.9 ps target, banks 87.6 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +10.6 ps, hold +13.2 ps; **fast corner hold -0.7 ps on eq_data outputs (open)**; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, both levels 2.5% | **own check: top 1.62% VDD and 2.10% VSS, both levels 3.92% and 3.89% (open)**; **sign-off 6.57% VDD at a tile supply pin, 4.36% VSS at a bank (open)** | `make ir-drop`, top sign-off |
+| Idle and partial-load power | 14% and 82% | idle 0.94%, partial 78.4% on the routed netlists | `scripts/power_ratios.sh` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.8% gated, 12.4% SLVT on the routed databases | `scripts/layout_shares.tcl` |
 | Equivalence of the final netlists | proof | tile proven; **top no answer (open)** | `make equivalence-tile`, `make equivalence-top` |
-| Scan shift through every chain | pass | tile 2 of 2; **top 0 of 17 (open)** | `make tile-scan-shift`, `make top-scan-shift` |
+| Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
 
-What is open, in order: the top's timing (the phase accumulator's per-tile
-copies and the feeders are pulled apart by the crowded west band, and the
-tiles' results reach the rotator late), the top's static drop, its
-utilization against the plan, the top's equivalence proof and scan shift
-simulation, and the flat timing across both levels.
+What is open: the static drop, against a limit that, as written, adds the
+stated bank power to the bank's own (DR26), and the tile's own share of it;
+the top's utilization against the plan (planned at 50%, a trial at 62% did
+not route); the placed slack goal, which the scan inputs into the tiles miss
+before their nets are buffered; 0.7 ps of hold on the equalizer outputs in
+the flat timing across both levels; the top's equivalence proof, which the
+checker does not decide; and the overflow that global routing leaves
+against its layer reserves.
 
 ## Using the repository
 
