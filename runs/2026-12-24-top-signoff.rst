@@ -87,3 +87,7 @@ run was stopped by the machine's memory limit while the top's scan shift
 simulation was being built beside it; the run above was started again with
 nothing else running. ``--record`` rewrote the top's rows of
 ``runs/signoff.csv``.
+
+A clean checkout of commit c27f970, run through ``.ci/run`` with an empty
+HOME (17 minutes 44 seconds, exit 0), rebuilt both levels' GDS byte for byte
+the same as the ones signed off here (top 3e26c62e..., tile 308c55c9...).
