@@ -182,7 +182,7 @@ $(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl $(TOP_STAGE_INPUT
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
 	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_swap.tcl,scan,$(TOP_DIR)/grid.odb,$(TOP_ENV))
 
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/report_cells.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/resampler/planned_latency.tcl flow/report_cells.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
@@ -191,7 +191,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 # Scan chains by location, the core's sixteen after the tiles' chains and one for the fabric clock
 top-stitch: $(TOP_DIR)/stitch.odb
 
-$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$(CORE_SCAN_CHAINS))
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
