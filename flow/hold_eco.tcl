@@ -59,6 +59,21 @@ if {$port_margin > 0} {
     }
     puts "hold eco: [llength $outputs] scan outputs of the core chains get [expr {2 * $port_margin}] ps more hold margin"
 }
+# Give the equalizer outputs a small hold margin
+# The flat timing across both levels counts an output's hold from the mean clock arrival of all
+# registers, the tiles' included, which at the fast corner stands about 4 ps later than the mean of
+# the top's registers alone that this session and sign-off count from (0.8 ps short in flat timing
+# before this margin). The constraints keep the core clock's reference in the variable core.
+set output_margin [expr {[info exists ::env(OUTPUT_HOLD_MARGIN)] ? $::env(OUTPUT_HOLD_MARGIN) : 0}]
+if {$output_margin > 0} {
+    set outputs [get_ports -quiet $::env(OUTPUT_HOLD_PORTS)]
+    if {[llength $outputs] == 0} {
+        error "hold eco: OUTPUT_HOLD_PORTS ($::env(OUTPUT_HOLD_PORTS)) names no port"
+    }
+    set_output_delay {*}$::core -min [expr {-$output_margin}] -add_delay $outputs
+    puts "hold eco: [llength $outputs] outputs get $output_margin ps more hold margin"
+}
+
 set hold_slack [sta::worst_slack_cmd min]
 puts "hold eco: worst hold slack [sta::format_time $hold_slack 2] at the fast corner after extraction"
 
