@@ -327,9 +327,10 @@ signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
-check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb
+check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_timing.log
 	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log
-	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log
+	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log --log $(TOP_DIR)/logs/hold_eco.log \
+	--timing-log $(TOP_DIR)/logs/final_timing.log --hold-log $(TOP_DIR)/logs/hold_eco.log
 
 ci: model-test four-state signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
 

@@ -76,6 +76,13 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 
+# The final database timed at the slow corner in a session of its own, after the hold round
+$(TOP_DIR)/stamps/final_timing: $(TOP_DIR)/route.odb $(TOP_DIR)/final.spef flow/final_timing.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,final_timing)
+
+$(TOP_DIR)/logs/final_timing.log: $(TOP_DIR)/stamps/final_timing
+	$(call layout_stage,$(TOP_DIR),resampler,flow/final_timing.tcl,final_timing,$(TOP_DIR)/route.odb,$(TOP_ENV))
+
 # Layout with the cells', the tile's and the banks' own layouts
 # The bank macro ships with no layout, so its instances stay empty in the GDS.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_BE_DIR)/final.gds flow/gds_merge.py
