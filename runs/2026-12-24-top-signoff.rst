@@ -91,3 +91,50 @@ nothing else running. ``--record`` rewrote the top's rows of
 A clean checkout of commit c27f970, run through ``.ci/run`` with an empty
 HOME (17 minutes 44 seconds, exit 0), rebuilt both levels' GDS byte for byte
 the same as the ones signed off here (top 3e26c62e..., tile 308c55c9...).
+
+Run on L2 (commit d3dcde6)
+--------------------------
+
+The layout of commit d3dcde6 was rebuilt by make at 8 threads on a replaced
+machine from an empty build folder. The tile was signed off again first
+(``signoff run signoff/resampler_tile.toml --record``: SIGNOFF PASS
+resampler_tile, 26 passed, setup +16.9 ps, hold +8.9 ps, 38.0 mW, its
+recorded figures unchanged). A first top run, started before the tile's,
+failed levels ("no run of its own has judged this GDS") and counted the
+tiles at 0 mW in its drop check. The top's run of
+``signoff run signoff/resampler.toml --record`` after the tile's ended::
+
+  SIGNOFF OPEN resampler (not signed off): 28 passed; open: ir; not
+  applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C50n
+     - L2
+   * - Setup slack, worst over modes and corners
+     - +14.2 ps
+     - +15.6 ps
+   * - Hold slack, worst over modes and corners
+     - +0.6 ps
+     - +0.9 ps
+   * - Cell area
+     - 14,545 um2
+     - 14,143 um2
+   * - Wire length
+     - 895,030 um
+     - 874,590 um
+   * - Power (sign-off's own reading)
+     - 768.0 mW
+     - 765.5 mW
+
+The open item is the same as on C50n::
+
+  OPEN  ir  0 of 2 items passed
+    fail drop/VDD: 6.5681 % (at most 1.7), 46 mV at u_tile0 (204.012, 209.154)
+    fail drop/VSS: 4.3757 % (at most 1.7), 30.6 mV at g_bank[39].u_bank.u_ram (424.942, 12.384)
+
+The mutants check passed with one survivor, mutant 9
+(``g_feeder[5].u_feeder.lane_valid[4]`` stuck at 1), which changes no port
+value (``runs/2026-12-23-coverage.rst``).

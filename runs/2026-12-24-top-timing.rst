@@ -384,3 +384,69 @@ outline follows the top's (its rows fill the column of a 2:1 die), and at
        (x = 348 um) over 100 passes; stopped
 
 The flow keeps the top at 50%.
+
+The tiles' planned clock lead, counted twice
+--------------------------------------------
+
+The stitched placement of C50n missed by 205.6 ps on the scan inputs into
+the tiles. The tile's timing view carries the tile's own clock tree as its
+clock pin's insertion (min and max clock tree path arcs), which the timer
+already takes as the pin's lead under ideal clocks: 197.6 ps at the slow
+corner. The placement stages gave the same pins the planned 250 ps on top,
+so the tiles were clocked 447.6 ps early there, and every path into a tile
+was short by the tree that the view already held. The banks' planned lead
+matched no pin at all: its filter named ``clk*`` while the banks' clock pins
+are ``rclk`` and ``wclk`` (a timer warning, no error).
+
+``flow/resampler/planned_latency.tcl`` now gives the tiles no lead of its
+own, and the banks' 80 ps on every pin whose name ends in ``clk``; it stops
+with an error unless it finds two clock pins on each bank (with the old
+filter it stopped: "found 0 clock pins on 40 banks"). The place and stitch
+stages now depend on that script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stitched placement
+     - After the trees / after setup repair
+     - Global route
+     - Routed setup, slow / hold, fast
+   * - L1
+     - C50n with the tiles' lead counted once and the banks' lead on their
+       pins (commit 39887c7)
+     - +30.2 ps (functional paths +36.7 ps)
+     - as L2
+     - as L2
+     - sign-off: +15.6 ps setup (slow, func), +1.1 ps hold (fast)
+   * - L2
+     - L1 with 6 ps more hold kept at the equalizer outputs in the hold
+       round (commit d3dcde6)
+     - +30.2 ps
+     - -157.7 ps / -28.1 ps; -30.4 ps after the hold round's setup pass
+     - -30.1 ps, 35 tracks of overflow on 35 gcell edges
+     - +1.0 ps / +1.6 ps; slow hold +21.1 ps
+
+L1 and L2 differ only after detailed routing, in the hold round. Before the
+scan stitch, the placement stage of both reads -135.7 ps on the tiles' scan
+outputs into the top's scan outputs, nets that the stitch replaces (its
+functional paths -10.9 ps). The tile placed at +28.6 ps. After global routing
+the worst path is ``scan_in[0]`` into ``u_tile0``; detailed routing reads
+-4.0 ps, and the setup round on the routed top takes it to +1.05 ps without
+reaching its 12 ps margin. The hold round then adds 7,382 buffers (92,682 to
+100,064 cells) and reads +1.64 ps of hold at the fast corner; the final
+database, timed again at the slow corner in a session of its own
+(``flow/final_timing.tcl``), reads +1.04 ps of setup and +21.1 ps of hold.
+Detailed routing ends with 0 violations, 0 unrouted nets and 0 antenna
+violations.
+
+Across both levels (``make flat-timing``, L2) the fast corner's hold on the
+equalizer outputs now meets: +2.8 ps, where C50n read -0.7 ps; L1 read
+-0.8 ps there, which the 6 ps output margin of L2 cured. The slow corner
+reads +8.2 ps of setup and +21.1 ps of hold, skew 53.3 ps, insertion
+435.2 ps, no flop off its target and the banks 98.6 ps early.
+
+The flow of commit d3dcde6 was rebuilt from an empty build folder on a
+replaced machine at 8 threads: the tile's and the top's GDS came out the
+same, byte for byte (SHA-256 308c55c9b5706635... and c2d7f4b944687b9c...).

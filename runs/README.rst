@@ -239,3 +239,23 @@ columns stay empty until a level is routed.
      - 0
      - 105,598
      - 49.9% at floorplan
+   * - Top, tiles' clock lead counted once (L1, commit 39887c7)
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +30.2 stitched (sign-off +15.6)
+     - 0
+     - sign-off +1.1 fast
+     - 35
+     - 0
+     - not read
+     - 49.9% at floorplan
+   * - Top, 6 ps output hold margin (L2, commit d3dcde6)
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +30.2 stitched; +1.0 routed, final
+     - 0
+     - +21.1 slow, +1.6 fast
+     - 35
+     - 0
+     - 100,064 after the hold round
+     - 49.9% at floorplan

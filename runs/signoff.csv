@@ -5,19 +5,19 @@ resampler,bench_idle_end_ns,930
 resampler,bench_idle_start_ns,600
 resampler,bench_input_words_per_kcycle,1000
 resampler,bench_latency_cycles,17
-resampler,cell_area_um2,14545.4
+resampler,cell_area_um2,14143.2
 resampler,core_area_um2,95658.8
 resampler,die_area_um2,97081.8
 resampler,excepted_endpoints,198
 resampler,exceptions,8
-resampler,hold_slack_ns,0.000604
+resampler,hold_slack_ns,0.000892
 resampler,max_delays_ns,0.7407
 resampler,period_ns,0.7407
-resampler,power_mw,767.994
-resampler,setup_slack_ns,0.014176
+resampler,power_mw,765.454
+resampler,setup_slack_ns,0.01557
 resampler,synth_cells,61084
 resampler,timed_endpoints,78410
-resampler,wire_length_um,895027
+resampler,wire_length_um,874589
 resampler_tile,bench_fifo_rows_before_drop,35
 resampler_tile,bench_first_load_cycles,16
 resampler_tile,bench_idle_end_ns,930
