@@ -286,6 +286,28 @@ ir-drop:
 
 .PHONY: ir-drop
 
+# The same drop at the workload's gate-level activity from the power ratios' simulation, the power
+# on which sign-off's drop check rests; the run above, at the timer's default activity, stays reported.
+IR_ACTIVITY ?= build/power/workload/pins.saif
+IR_ACTIVITY_TOP_SCOPE ?= resampler
+IR_ACTIVITY_TILE_SCOPE ?= resampler/u_tile1
+IR_WORKLOAD_DIR := $(OWN_DIR)/workload
+
+ir-drop-workload:
+	@test -r $(IR_ACTIVITY) || { echo "ir drop: FAIL (no activity in $(IR_ACTIVITY); make power-ratios writes it)"; exit 1; }
+	@mkdir -p $(IR_WORKLOAD_DIR)
+	LEVEL_DIR=$(CURDIR)/$(IR_WORKLOAD_DIR) DESIGN=resampler_tile START_DB=$(CURDIR)/$(IR_TILE_DB) REPORT_DIR=$(IR_WORKLOAD_DIR) \
+	ACTIVITY_FILE=$(abspath $(IR_ACTIVITY)) ACTIVITY_SCOPE=$(IR_ACTIVITY_TILE_SCOPE) \
+	$(TILE_TYPICAL_ENV) $(PNR_RUN) scripts/ir_drop.tcl > $(IR_WORKLOAD_DIR)/ir_tile.log 2>&1; tile=$$?; \
+	grep -E "^(FIGURE|FAIL|note|ir drop|supply|power|activity|VDD|VSS|M[89])" $(IR_WORKLOAD_DIR)/ir_tile.log; \
+	LEVEL_DIR=$(CURDIR)/$(IR_WORKLOAD_DIR) DESIGN=resampler START_DB=$(CURDIR)/$(IR_TOP_DB) REPORT_DIR=$(IR_WORKLOAD_DIR) \
+	ACTIVITY_FILE=$(abspath $(IR_ACTIVITY)) ACTIVITY_SCOPE=$(IR_ACTIVITY_TOP_SCOPE) \
+	TILE_IR=$(IR_WORKLOAD_DIR)/ir_resampler_tile.tsv $(TOP_TYPICAL_ENV) $(PNR_RUN) scripts/ir_drop.tcl > $(IR_WORKLOAD_DIR)/ir_top.log 2>&1; top=$$?; \
+	grep -E "^(FIGURE|FAIL|note|ir drop|supply|power|activity|tiles|VDD|VSS|M[89])" $(IR_WORKLOAD_DIR)/ir_top.log; \
+	test $$tile -eq 0 && test $$top -eq 0
+
+.PHONY: ir-drop-workload
+
 # Supply feed points of the routed top for the sign-off configuration, from the drop check's pad model
 # The file is generated and committed, and make rewrites it whenever the routed top changes.
 signoff/resampler_feed.toml: $(TOP_DIR)/route.odb scripts/ir_drop.tcl

@@ -125,12 +125,16 @@ if {$level eq "resampler" && !$sources_only} {
 
 # Report the power that the grid carries
 with_output_to_variable power_text {report_power -digits 6}
+# The Macro group holds the banks' and tiles' own views, whose power the solver takes from above.
 set cell_power 0.0
+set macro_power 0.0
 foreach line [split $power_text \n] {
+    regexp {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> macro_power
     if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> cell_power]} {
         break
     }
 }
+set cell_power [expr {$cell_power - $macro_power}]
 set total_power [expr {$cell_power + $banks * $bank_power + $tiles * $tile_power}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
