@@ -234,3 +234,45 @@ run is in the README and in ``runs/``.
        the core reset's hold as scan shift times it, where the reset is a
        plain input.
      - Sign-off hold items of the top
+   * - DR28
+     - serious
+     - Placement gave the tiles' clock pins a planned lead of 250 ps on top
+       of the lead that the tile's timing view already holds as its clock
+       tree arcs (197.6 ps), and the banks' planned lead matched no pin
+       (their clock pins are rclk and wclk), so the stitched placement
+       missed by 205.6 ps on the scan inputs into the tiles.
+     - The tiles get no planned lead of their own, the banks' lead goes on
+       every pin ending in clk, and the script stops unless it finds two
+       clock pins on each bank.
+     - Stitch stage of the top (runs/2026-12-24-top-timing.rst, runs L1
+       and L2)
+   * - DR29
+     - moderate
+     - The route check read the top's hold from the routing stage, before
+       the hold round, so it failed a layout whose final hold met, and it
+       never read the final database's setup at the slow corner.
+     - The final database is timed at the slow corner in a session of its
+       own, and the check reads the router's figures from the hold round,
+       setup and hold from that session, and fast hold from the hold round.
+     - make check-route in CI
+   * - DR30
+     - serious
+     - At the workload's activity the top's drop on VSS read 1.742% against
+       its 1.7% share, of which 0.75% lay in the M1 and M2 rail segments
+       between the M5 straps, 5.4 um apart for each net.
+     - M5 straps for each net every 2.7 um read 0.832% and 1.330%, but
+       that layout missed sign-off hold by 0.35 ps, so the straps stand at
+       5.4 um again and the miss is listed.
+     - make ir-drop-workload (runs/2026-12-24-own-checks.rst, run M5 of
+       runs/2026-12-24-top-timing.rst)
+   * - DR31
+     - minor
+     - The testbench's core reset run wrote STEP 0x4F0F0F to the design but
+       left its reference at the previous step. No output is compared in
+       that part of the run (eq_ready is held low), so no check was wrong,
+       but a later comparison there would have used the wrong step. Mutant
+       9 (one feeder lane valid stuck at 1) changes no port value and is
+       caught only by a check inside the design, which sign-off does not
+       allow in the bench.
+     - None yet; listed.
+     - Sign-off mutants check of the top (runs/2026-12-23-coverage.rst)

@@ -173,3 +173,17 @@ the interface specification now states.
 
 Not run: the gate-level runs of the sign-off function group, and the
 four-state run on netlists.
+
+Mutant 9 on the layout of commit d3dcde6
+----------------------------------------
+
+Sign-off's mutant check of that layout passed with mutant 9 as its one
+survivor. A check of the lane valids at the tile inputs, written from the
+specification's rule that the valid lanes are always 0 to n - 1 with n from
+29 to 40, caught it in a copy of the testbench (BENCH FAIL in the partial,
+idle and workload runs, with the register forced to 1 in a copy of the
+RTL). Sign-off's design check rejects a bench that reaches inside the design
+(bench/inside), and its mutant build keeps no tile scope, so the check was
+not committed and the survivor stays listed (DR31). The same work found
+that the core reset run left its reference at the previous STEP after
+writing 0x4F0F0F, where no output is compared.

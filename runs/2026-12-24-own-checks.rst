@@ -1,5 +1,63 @@
-Own checks on the routed levels of commit c27f970
-=================================================
+Own checks on the routed levels
+===============================
+
+Layout of commit d3dcde6 (run L2)
+---------------------------------
+
+The project's own checks ran on the build of commit d3dcde6 (run L2 of
+``runs/2026-12-24-top-timing.rst``), made by make at 8 threads from an
+empty build folder, each on the final databases, netlists and parasitics of
+both levels. The drop check at the timer's default activity and the gated
+and SLVT shares ran on the same layout before the machine was replaced; the
+rebuild gave both GDS byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - Flat timing, slow corner, func and shift
+     - pass
+     - setup +8.2 ps (shift +564.5 ps), hold +21.1 ps, skew 53.3 ps,
+       insertion 435.2 ps, no flop off the 386.9 ps target, banks 98.6 ps
+       early
+   * - Flat timing, fast corner, func and shift
+     - pass
+     - setup +147.9 ps (shift +649.7 ps), hold +2.8 ps, skew 25.9 ps
+   * - Route check (``make check-route``)
+     - pass
+     - top: 0 violations, 0 unrouted nets, final setup +1.04 ps and hold
+       +21.06 ps at the slow corner, hold +1.64 ps at the fast corner
+   * - Static drop at the workload's activity (``make ir-drop-workload``)
+     - fail
+     - tile 0.711% VDD, 0.669% VSS (share 0.8%); top 1.444%, 1.742% (share
+       1.7%); both levels 2.154%, 2.411% (limit 2.5%)
+   * - Static drop at the timer's default activity (``make ir-drop``)
+     - fail
+     - tile 2.30%, 1.79%; top 1.726%, 2.358%; both levels 4.03%, 4.15%
+   * - Power ratios (TT, 25 C)
+     - pass
+     - idle 0.92%, 24 lanes 78.2%; tiles 39.8 mW each at the workload
+   * - Gated flops and SLVT share
+     - pass
+     - 98.83% of flops gated, 12.14% SLVT cells; tile utilization 77.5%,
+       top 68.2% on the routed databases
+   * - Tile scan shift, tile equivalence, four-state run
+     - pass
+     - 2 of 2 chains; proven in 21 s; no unknown control output
+   * - Top scan shift, top equivalence
+     - not run
+     - last run on commit c27f970 (17 of 17 chains; no answer)
+
+The drop at the workload's activity takes the power on which sign-off's own
+drop check rests: the tiles at their own workload power and the top's cells
+at the activity that the power ratios' gate-level simulation writes. The
+figure at the timer's default activity counts 109.6 mW per tile against
+39.2 mW, and stays reported.
+
+Layout of commit c27f970 (run C50n)
+-----------------------------------
 
 The project's own checks ran on the build of commit c27f970 (run C50n of
 ``runs/2026-12-24-top-timing.rst``), each on the final databases,
@@ -49,7 +107,7 @@ that margin in the hold round took 14,740 buffers and cost 11.8 ps of setup
 (run C50m), so the miss stays listed.
 
 Changes to the checks
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing listed 18 unread AHB inputs as unconstrained endpoints. They
 drive nothing, so the check now names them in a note and fails on the rest.

@@ -450,3 +450,51 @@ reads +8.2 ps of setup and +21.1 ps of hold, skew 53.3 ps, insertion
 The flow of commit d3dcde6 was rebuilt from an empty build folder on a
 replaced machine at 8 threads: the tile's and the top's GDS came out the
 same, byte for byte (SHA-256 308c55c9b5706635... and c2d7f4b944687b9c...).
+
+Rail drop and the M5 straps (M5)
+--------------------------------
+
+At the workload's activity the own drop check read the top at 1.444% on VDD
+and 1.742% on VSS (share 1.7%), worst at a clock buffer in the east band
+(419.4, 83.2 um). The same check, run from a copy with one group of layers
+at near-zero resistance, showed where the drop lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers at near-zero resistance
+     - VDD
+     - VSS
+   * - none
+     - 1.444%
+     - 1.742%
+   * - M1 and M2 rails
+     - 0.773%
+     - 0.997%
+   * - M5 straps
+     - 1.329%
+     - 1.458%
+   * - M8 and M9 mesh
+     - 1.255%
+     - 1.515%
+   * - M7
+     - 1.420%
+     - 1.719%
+
+Run M5 (commit c5b0f6a) put the M5 straps 1.35 um apart, alternating, so
+that each net has one every 2.7 um. Global routing ended with 75 tracks of
+overflow (35 before), detailed routing with 0 violations, and the final top
+read +10.5 ps of setup and +8.1 ps of hold at the slow corner and +1.64 ps
+of hold at the fast one. The own drop check read 0.832% and 1.330% with the
+previous netlist's activity (0.906% and 1.539% at the timer's default
+activity). Sign-off, run in full with the tile's PASS, ended::
+
+  SIGNOFF FAIL resampler (not signed off): 27 passed; failed: slack; open: ir
+
+  fail hold/func/FF: -0.00035 ns (at least 0),
+    u_adc_input.port_sample[1143]$_DFFE_PP_/QN to u_history.history_word[1143]$_DFFE_PP_/D
+
+with setup +11.6 ps and the drop 6.57% on VDD at u_tile0 and 4.31% on VSS at
+g_bank[39]. Commit 06ce3e1 put the straps back at 5.4 um, so the signed-off
+layout stays that of L2. The next run keeps the denser straps and gives the
+hold round margin for this register-to-register path.

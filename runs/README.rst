@@ -259,3 +259,13 @@ columns stay empty until a level is routed.
      - 0
      - 100,064 after the hold round
      - 49.9% at floorplan
+   * - Top, M5 straps every 2.7 um for each net (M5, commit c5b0f6a)
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +34.0 stitched; +10.5 routed, final (sign-off +11.6)
+     - 0
+     - +8.1 slow, +1.6 fast (sign-off -0.35 fast)
+     - 75
+     - 0
+     - 100,389 after the hold round
+     - 49.9% at floorplan

@@ -20,19 +20,20 @@ its final DEF.
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation and no unrouted net. The tile passes the sign-off
-command in full (SIGNOFF PASS resampler_tile, 26 passed,
-`runs/2026-12-23-tile-signoff.rst`). The top's full sign-off run ends with
-SIGNOFF OPEN, 28 passed, open: ir (`runs/2026-12-24-top-signoff.rst`): its
-timing, electrical, DRC, LVS, grid, equivalence and every other check pass,
-and its static drop misses the top's share. Every miss stands in
-`signoff/pending`. The RTL is frozen at commit 777607e
-(`runs/2026-12-23-rtl-freeze.rst`); this pass changed no RTL. How the top's
+command in full (SIGNOFF PASS resampler_tile, 26 passed). The top's full
+sign-off run ends with SIGNOFF OPEN, 28 passed, open: ir
+(`runs/2026-12-24-top-signoff.rst`, run on L2): its timing, electrical, DRC,
+LVS, grid, equivalence and every other check pass, and its static drop
+misses the top's share. Every miss stands in `signoff/pending`. The RTL is
+frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`). How the top's
 timing, supply grid and hold were closed is in
 `runs/2026-12-24-top-timing.rst`, and the project's own checks in
 `runs/2026-12-24-own-checks.rst`.
 
-Figures are from the flow of commit c27f970, built by make at 8 threads,
-unless a row says otherwise.
+Figures are from the layout of commit d3dcde6 (run L2), built by make at 8
+threads from an empty build folder, unless a row says otherwise. Later
+commits change only the checks and the records, and one trial of denser M5
+straps (run M5) that was put back.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,29 +41,29 @@ unless a row says otherwise.
 | Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL |
 | Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Four-state run after reset | no unknown control output | pass | `scripts/four_state.sh` |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +16.9 ps, hold +8.9 ps | tile sign-off, `runs/2026-12-23-tile-signoff.rst` |
-| Top sign-off | SIGNOFF PASS | **OPEN, 28 passed, open: ir**; setup +14.2 ps, hold +0.6 ps over every mode and corner | top sign-off, `runs/2026-12-24-top-signoff.rst` |
-| Top routed setup and hold, slow corner | no negative slack | +10.4 ps and +16.8 ps; fast corner hold +1.5 ps with a 15 ps margin at the port registers | route stage, extracted |
-| Top placed setup slack, slow corner | at least -37 ps | **-205.6 ps after the scan stitch (open)**, on the scan inputs into the tiles; functional paths -18.3 ps | stitch stage |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +16.9 ps, hold +8.9 ps | tile sign-off, `runs/2026-12-24-top-signoff.rst` |
+| Top sign-off | SIGNOFF PASS | **OPEN, 28 passed, open: ir**; setup +15.6 ps, hold +0.9 ps over every mode and corner | top sign-off, `runs/2026-12-24-top-signoff.rst` |
+| Top routed setup and hold | no negative slack | slow corner +1.0 ps and +21.1 ps, fast corner hold +1.6 ps, on the final database | `make check-route` |
+| Placed setup slack, slow corner | at least -37 ps | top +30.2 ps after the scan stitch, tile +28.6 ps | stitch and place stages |
 | Router violations, unrouted nets | none | 0 and 0 at both levels | route stages |
 | Top utilization at floorplan | 62% | **49.9% (open: planned at 50%)** | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 45.3 ps, insertion 434.8 ps, no flop off the 383.9 ps target, banks 87.6 ps early (slow corner) | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +10.6 ps, hold +13.2 ps; **fast corner hold -0.7 ps on eq_data outputs (open)**; no unconstrained endpoint | `make flat-timing` |
-| Static IR drop | top share 1.7%, both levels 2.5% | **own check: top 1.62% VDD and 2.10% VSS, both levels 3.92% and 3.89% (open)**; **sign-off 6.57% VDD at a tile supply pin, 4.36% VSS at a bank (open)** | `make ir-drop`, top sign-off |
-| Idle and partial-load power | 14% and 82% | idle 0.94%, partial 78.4% on the routed netlists | `scripts/power_ratios.sh` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.8% gated, 12.4% SLVT on the routed databases | `scripts/layout_shares.tcl` |
-| Equivalence of the final netlists | proof | tile proven; **top no answer (open)** | `make equivalence-tile`, `make equivalence-top` |
-| Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 53.3 ps, insertion 435.2 ps, no flop off the 386.9 ps target, banks 98.6 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +8.2 ps, hold +21.1 ps; fast corner hold +2.8 ps; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | **own check at the workload's activity: tile 0.711% VDD and 0.669% VSS, top 1.444% and 1.742% (open on VSS), both levels 2.154% and 2.411%**; at the timer's default activity top 1.726% and 2.358%, tile 2.30% and 1.79%, both levels 4.03% and 4.15%; **sign-off 6.57% VDD at a tile supply pin, 4.38% VSS at a bank (open)** | `make ir-drop-workload`, `make ir-drop`, top sign-off |
+| Idle and partial-load power | 14% and 82% | idle 0.92%, partial 78.2% on the routed netlists | `make power-ratios` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 12.14% SLVT on the routed databases | `make layout-shares` |
+| Equivalence of the final netlists | proof | tile proven; **top no answer (open, last tried on commit c27f970)** | `make equivalence-tile`, `make equivalence-top` |
+| Scan shift through every chain | pass | tile 2 of 2; top 17 of 17 on the layout of commit c27f970, **not run on L2** | `make tile-scan-shift`, `make top-scan-shift` |
 
 What is open: the static drop, against a limit that, as written, adds the
-stated bank power to the bank's own (DR26), and the tile's own share of it;
-the top's utilization against the plan (planned at 50%, a trial at 62% did
-not route); the placed slack goal, which the scan inputs into the tiles miss
-before their nets are buffered; 0.7 ps of hold on the equalizer outputs in
-the flat timing across both levels; the top's equivalence proof, which the
-checker does not decide; and the overflow that global routing leaves
-against its layer reserves.
+stated bank power to the bank's own (DR26), and the top's own share of it on
+VSS, which denser M5 straps cure in the own check (run M5) but whose layout
+missed sign-off hold by 0.35 ps; the top's utilization against the plan
+(planned at 50%, a trial at 62% did not route); the top's equivalence proof,
+which the checker does not decide; the top's scan shift simulation on the
+current layout; and the overflow that global routing leaves against its
+layer reserves.
 
 ## Using the repository
 
@@ -75,7 +76,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make ci` | the test command: model tests, the four-state run, the sign-off function checks (lock, design, bench, mutants) at both levels, both levels through detailed routing and GDS, the tile's scan shift simulation, the route and floorplan checks, the early sign-off checks and the tile's equivalence proof |
 | `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
 | `make place`, `make top-final`, `make tile-final` | the flow up to placement, or to the GDS of a level |
-| `make flat-timing`, `make ir-drop`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases |
+| `make flat-timing`, `make ir-drop`, `make ir-drop-workload`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases (`make ir-drop-workload` needs the activity that `make power-ratios` writes) |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
 | `python3 tests/test_model.py` | the reference model's tests |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
