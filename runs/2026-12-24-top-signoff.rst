@@ -138,3 +138,8 @@ The open item is the same as on C50n::
 The mutants check passed with one survivor, mutant 9
 (``g_feeder[5].u_feeder.lane_valid[4]`` stuck at 1), which changes no port
 value (``runs/2026-12-23-coverage.rst``).
+
+A clean checkout of commit 06ce3e1, run through ``.ci/run`` with an empty
+HOME (17 minutes 15 seconds, exit 0), rebuilt both levels' GDS byte for byte
+the same as the ones signed off in run L2 (top c2d7f4b9..., tile
+308c55c9...), and its route check passed on the final top.
