@@ -341,6 +341,9 @@ model-test:
 four-state:
 	scripts/four_state.sh
 
+operand-hold:
+	scripts/operand_hold.sh
+
 signoff-function:
 	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
 	signoff run signoff/resampler.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
@@ -354,7 +357,7 @@ check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_ti
 	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log --log $(TOP_DIR)/logs/hold_eco.log \
 	--timing-log $(TOP_DIR)/logs/final_timing.log --hold-log $(TOP_DIR)/logs/hold_eco.log
 
-ci: model-test four-state signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
+ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
@@ -367,7 +370,7 @@ signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml
 	done; \
 	exit $$status
 
-.PHONY: check-floorplan check-route model-test four-state signoff-function signoff-early ci signoff
+.PHONY: check-floorplan check-route model-test four-state operand-hold signoff-function signoff-early ci signoff
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl [CORNER=fast]
 LEVEL ?= resampler
