@@ -133,6 +133,9 @@ x[b], ..., x[b + W - 1] with b = i_{Lt} - 1. Samples past e = S + 1 read as 0;
 they reach only invalid lanes. Lane j of the tile takes its taps at offset
 o_j = i_{Lt+j} - i_{Lt} in the window, that is window samples o_j to o_j + 3.
 A tile with no valid lane takes no window, and its feeder register holds.
+The data registers of a lane hold in every cycle in which its data is not
+valid, so the taps, the interval and the operands of its three Horner
+multipliers do not toggle in an idle or partly loaded lane.
 
 Farrow interpolator
 -------------------
