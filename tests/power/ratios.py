@@ -69,7 +69,11 @@ for run, data in runs.items():
     if run == "workload":
         check(len(running) == 8, f"{run}: only the tiles {running} are clocked")
     elif run == "partial":
-        check("u_tile7" not in running and "u_tile0" in running, f"{run}: the tiles {running} are clocked")
+        # Three quarters of the lanes fill tiles 0 to 5, so those run at every edge and the last two never.
+        steady = sorted(name for name, toggles in clocks.items() if toggles == signature["core_clk_toggles"])
+        check(steady == running == [f"u_tile{tile}" for tile in range(6)],
+              f"{run}: tiles clocked at every edge {steady}, at any edge {running}; three quarters of the lanes"
+              " clock u_tile0 to u_tile5 at every edge and no other tile")
     else:
         check(not running, f"{run}: the tiles {running} are clocked at idle")
     annotated = data["counts"].get("saif", 0)
@@ -99,6 +103,14 @@ for run, data in runs.items():
           f" {1e3 * cells['leakage']:8.3f} {1e3 * clock:9.2f} {100 * clock / cells['total']:7.1f}%"
           f" {1e3 * data['roots']:9.3f} {1e3 * tiles:9.2f} {1e3 * (cells['total'] - tiles):8.2f} {1e3 * data['banks']:9.2f}"
           f" {100 * data['annotated']:8.2f}%")
+print()
+
+# Split the standard-cell power by kind: clock tree with the clock port nets, registers, logic
+print(f"{'run':10} {'clock tree mW':>13} {'registers mW':>13} {'logic mW':>9}")
+for run, data in runs.items():
+    groups = data["groups"]
+    parts = [groups["Clock"]["total"] + data["roots"], groups["Sequential"]["total"], groups["Combinational"]["total"]]
+    print(f"{run:10}" + "".join(f" {1e3 * part:7.2f} {100 * part / data['cells']:4.1f}%" for part in parts))
 print()
 for run, data in runs.items():
     tiles = " ".join(f"{1e3 * values[3]:.2f}" for name, values in sorted(data["tiles"].items()))
