@@ -268,6 +268,24 @@ level-views:
 
 .PHONY: level-views
 
+# Standard cells of each level by module group, at synthesis, placement and routing
+SIZES_DIR := build/sizes
+SIZES_LEFS := $(CELL_LEFS) $(BANK_LEF) $(TILE_DIR)/resampler_tile.lef
+
+$(SIZES_DIR)/resampler_tile_place/resampler_tile.v: $(TILE_DIR)/place.odb scripts/level_views.tcl
+	$(MAKE) --no-print-directory level-views VIEW_LEVEL=resampler_tile VIEW_DB=$(TILE_DIR)/place.odb VIEW_DIR=$(@D)
+
+$(SIZES_DIR)/resampler_place/resampler.v: $(TOP_DIR)/place.odb scripts/level_views.tcl
+	$(MAKE) --no-print-directory level-views VIEW_LEVEL=resampler VIEW_DB=$(TOP_DIR)/place.odb VIEW_DIR=$(@D)
+
+cell-groups: $(SIZES_DIR)/resampler_tile_place/resampler_tile.v $(SIZES_DIR)/resampler_place/resampler.v
+	python3 scripts/cell_groups.py --netlist synthesis=$(TILE_DIR)/synth/resampler_tile.v \
+	--netlist placed=$(SIZES_DIR)/resampler_tile_place/resampler_tile.v --netlist routed=$(TILE_FINAL_DIR)/final.v --lef $(SIZES_LEFS)
+	python3 scripts/cell_groups.py --netlist synthesis=$(TOP_DIR)/synth/resampler.v \
+	--netlist placed=$(SIZES_DIR)/resampler_place/resampler.v --netlist routed=$(TOP_FINAL_DIR)/final.v --lef $(SIZES_LEFS)
+
+.PHONY: cell-groups
+
 # Static IR drop at the typical corner, the tile first, since the top takes its power and drop
 IR_TILE_DB ?= $(TILE_FINAL_DIR)/route.odb
 IR_TOP_DB ?= $(TOP_FINAL_DIR)/route.odb
