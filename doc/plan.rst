@@ -80,6 +80,119 @@ that feeder t must offer are i = L t to min(S - 1, ceil((L t + 1) s_max) - 1):
 
 The model prints this table (``python3 model/trs_model.py --starts``).
 
+Measured size
+~~~~~~~~~~~~~
+
+The requirements estimate 35,000 placed cells for each tile and 30,000 for
+the top, about 310,000 in all, at L = 4. At L = 5 the build of commit
+d3dcde6 (run L2) has these standard cells, without macros, fill and taps
+(``make cell-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Placed
+     - Routed
+   * - Tile, each
+     - 35,000
+     - 28,571
+     - 31,701
+     - 35,183
+   * - Top
+     - 30,000
+     - 61,084
+     - 82,278
+     - 100,064
+   * - All, top and 8 tiles
+     - 310,000
+     - 289,652
+     - 335,886
+     - 381,528
+
+The tile comes in 9% under its estimate when placed, and its routed cells
+include 2,054 hold buffers and a tree of 360 clock buffers. The top is twice
+its estimate at synthesis and 2.7 times it when placed, which sets the total
+8% over. Its cells go to the groups below. A register counts with its
+module, a clock gate with the registers it drives, logic with the nearest
+register that it feeds, and a buffer in front of a tile, a bank or an output
+port with the register that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top group (modules)
+     - Synthesis
+     - Placed
+     - Routed
+     - Of which hold buffers
+   * - ADC port registers (u_adc_input)
+     - 1,412
+     - 2,806
+     - 10,402
+     - 7,537
+   * - Sample history (u_history)
+     - 5,504
+     - 5,897
+     - 7,162
+     - 1,115
+   * - Phase accumulator (u_phase)
+     - 15,039
+     - 18,581
+     - 18,953
+     - 637
+   * - Feeders and tile clock gates (g_feeder, u_tile_clock)
+     - 15,286
+     - 19,279
+     - 19,742
+     - 808
+   * - Rotator and FIFO write side (u_rotator, u_write_control)
+     - 16,669
+     - 23,560
+     - 25,425
+     - 1,947
+   * - FIFO banks' tie cells and their buffers (g_bank)
+     - 0
+     - 2,080
+     - 2,080
+     - 0
+   * - FIFO read side and output register (u_read_output)
+     - 6,669
+     - 9,183
+     - 13,857
+     - 4,694
+   * - Registers, handshakes and reset copies (u_control and the top's own
+       registers)
+     - 505
+     - 641
+     - 794
+     - 146
+   * - Port buffers, tie cells, tile scan outputs before the stitch
+     - 0
+     - 251
+     - 50
+     - 1
+   * - Clock tree buffers
+     - 0
+     - 0
+     - 1,599
+     - 0
+   * - Top
+     - 61,084
+     - 82,278
+     - 100,064
+     - 16,885
+
+Of the four things that the requirements place at the top, the phase
+accumulator, the feeders and the rotator each hold about half the top's
+estimate at synthesis. At L = 4 the top had already synthesized to 41,544
+cells (run record *Trial synthesis and sizing*). Layout adds about 39,000
+cells, of which 16,885 are hold buffers, 7,537 of them in front of the ADC
+port registers, whose port paths keep 15 ps more hold than the others
+(review finding DR27).
+
 Number formats
 --------------
 
