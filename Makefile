@@ -136,6 +136,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 TILE_BE_DIR := $(TILE_DIR)
 include flow/tile_backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 
 # Top
