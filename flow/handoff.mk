@@ -15,7 +15,7 @@ HANDOFF_VIEWS := $(TOP_HANDOFF_VIEWS) $(TILE_HANDOFF_VIEWS)
 HANDOFF_BUILT := $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
 	$(TILE_BE_DIR)/final.gds $(TILE_BE_DIR)/final.v $(TILE_BE_DIR)/final.spef
 
-.PHONY: handoff handoff-update
+.PHONY: handoff handoff-update handoff-check handoff-timing-check handoff-views-check
 
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
@@ -96,3 +96,36 @@ handoff-update: $(HANDOFF_VIEWS)
 		cp $$view $(HANDOFF_COMMITTED_DIR)/$$(basename $$(dirname $$view))/; \
 	done
 	@git status --short $(HANDOFF_COMMITTED_DIR)
+
+# Checks of the top's views
+# HANDOFF_CHECK_LEF and HANDOFF_CHECK_LIB name other views to check.
+HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/resampler/resampler.lef
+HANDOFF_CHECK_LIB ?= $(HANDOFF_DIR)/resampler/resampler_slow.lib
+HANDOFF_CHECK_LIBS ?= $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/resampler/resampler_$(corner).lib)
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/checks
+HANDOFF_PARENT_ENV = TECH_LEF=$(TECH_LEF) BANK_LIB=$(BANK_LIB) PARENT_NETLIST=tests/cases/resampler_parent.v \
+	PARENT=resampler_parent SDC_FILE=constraints/resampler.sdc TIMING_VIEW=1
+
+handoff-check: handoff-timing-check handoff-views-check
+
+# The slow view against the routed top's own timing at every port
+handoff-timing-check: $(TOP_DIR)/route.odb $(TOP_DIR)/final.spef $(HANDOFF_CHECK_LEF) $(HANDOFF_CHECK_LIB)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "timing the ports of the routed top"
+	START_DB=$(CURDIR)/$(TOP_DIR)/route.odb SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final.spef TIMING_VIEW=1 \
+	PORT_TIMING_FILE=$(HANDOFF_CHECK_DIR)/ports_layout.tsv $(TOP_ENV) $(PNR_RUN) scripts/handoff_port_timing.tcl \
+	> $(HANDOFF_CHECK_DIR)/ports_layout.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/ports_layout.log; exit 1; }
+	@grep "^port timing" $(HANDOFF_CHECK_DIR)/ports_layout.log
+	@echo "timing the ports through $(HANDOFF_CHECK_LIB)"
+	VIEW_LEF=$(HANDOFF_CHECK_LEF) VIEW_LIB=$(HANDOFF_CHECK_LIB) PORT_TIMING_FILE=$(HANDOFF_CHECK_DIR)/ports_view.tsv \
+	$(HANDOFF_PARENT_ENV) $(PNR_RUN) scripts/handoff_port_timing.tcl \
+	> $(HANDOFF_CHECK_DIR)/ports_view.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/ports_view.log; exit 1; }
+	@grep "^port timing" $(HANDOFF_CHECK_DIR)/ports_view.log
+	python3 scripts/check_handoff_timing.py --layout $(HANDOFF_CHECK_DIR)/ports_layout.tsv --view $(HANDOFF_CHECK_DIR)/ports_view.tsv
+
+# The abstract and every timing view read into a parent
+handoff-views-check: $(HANDOFF_CHECK_LEF) $(HANDOFF_CHECK_LIBS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	VIEW_LEF=$(HANDOFF_CHECK_LEF) VIEW_LIBS="$(HANDOFF_CHECK_LIBS)" $(HANDOFF_PARENT_ENV) \
+	$(PNR_RUN) scripts/check_handoff_views.tcl > $(HANDOFF_CHECK_DIR)/views.log 2>&1; status=$$?; \
+	grep -E "^(handoff views|FAIL|Error)" $(HANDOFF_CHECK_DIR)/views.log; exit $$status
