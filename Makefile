@@ -359,7 +359,7 @@ ci: model-test four-state signoff-function place top-stitch tile-final top-final
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml
+signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HANDOFF_VIEWS)
 	@status=0; \
 	signoff run signoff/resampler_tile.toml || status=1; \
 	signoff run signoff/resampler.toml || status=1; \

@@ -27,6 +27,19 @@ lef = "build/resampler_tile/resampler_tile.lef"
 gds = "build/resampler_tile/final.gds"
 lib = { slow = "build/resampler_tile/resampler_tile_slow.lib", fast = "build/resampler_tile/resampler_tile_fast.lib", typical = "build/resampler_tile/resampler_tile_typical.lib" }
 
+# Hand-off views, committed for integration and held to the ones that make handoff builds
+[[rebuilt]]
+committed = "handoff/resampler/*.lef"
+built = "build/handoff/resampler/*.lef"
+
+[[rebuilt]]
+committed = "handoff/resampler/*.lib"
+built = "build/handoff/resampler/*.lib"
+
+[[rebuilt]]
+committed = "handoff/resampler/*.sdc"
+built = "build/handoff/resampler/*.sdc"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

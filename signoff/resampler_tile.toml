@@ -16,6 +16,19 @@ name = "shift"
 sdc = ["constraints/resampler_tile.sdc"]
 vars = { mode = "shift" }
 
+# Hand-off views, committed for integration and held to the ones that make handoff builds
+[[rebuilt]]
+committed = "handoff/resampler_tile/*.lef"
+built = "build/handoff/resampler_tile/*.lef"
+
+[[rebuilt]]
+committed = "handoff/resampler_tile/*.lib"
+built = "build/handoff/resampler_tile/*.lib"
+
+[[rebuilt]]
+committed = "handoff/resampler_tile/*.sdc"
+built = "build/handoff/resampler_tile/*.sdc"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
