@@ -136,6 +136,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/stamps/place
 TILE_BE_DIR := $(TILE_DIR)
 include flow/tile_backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 
 # Top
@@ -379,7 +380,7 @@ ci: model-test four-state operand-hold signoff-function place top-stitch tile-fi
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml
+signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HANDOFF_VIEWS)
 	@status=0; \
 	signoff run signoff/resampler_tile.toml || status=1; \
 	signoff run signoff/resampler.toml || status=1; \
