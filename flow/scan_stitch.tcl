@@ -201,6 +201,19 @@ proc share_chains {clusters chains} {
     return $shares
 }
 
+# Find the clock gate that drives a flop, or the flop itself where no gate does
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+    }
+    return [$inst getName]
+}
+
 # Order one chain's flops by a serpentine over bands of rows
 # The band height balances the band length against the zigzag inside a band. The band count is odd
 # when the chain's ports sit on opposite sides, so that the chain ends on its scan_out side.
@@ -241,16 +254,36 @@ proc serpentine {flops in_x in_y out_x out_y} {
         set from_south [expr {abs($in_y - $y_min) <= abs($in_y - $y_max)}]
     }
     set band_height [expr {$height / $bands}]
-    set keyed {}
+
+    # Keep the flops of one clock gate together, at their mean place
+    # A hop between the registers of two gates shares only the tree above the gates, so the
+    # variation of both branches below them counts as skew in hold. Such hops took most of
+    # the hold buffers while the chains ran by place alone.
+    array set group_sum {}
+    set groups {}
     foreach inst $flops x $xs y $ys {
-        set band [expr {min($bands - 1, int(($y - $y_min) / $band_height))}]
+        set group [clock_group $inst]
+        lappend groups $group
+        if {![info exists group_sum($group)]} {
+            set group_sum($group) [list 0.0 0.0 0]
+        }
+        lassign $group_sum($group) sum_x sum_y count
+        set group_sum($group) [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    }
+    set keyed {}
+    foreach inst $flops x $xs group $groups {
+        lassign $group_sum($group) sum_x sum_y count
+        set band [expr {min($bands - 1, int(($sum_y / $count - $y_min) / $band_height))}]
         if {!$from_south} {
             set band [expr {$bands - 1 - $band}]
         }
         set eastward [expr {($band % 2 == 0) == $start_west}]
-        lappend keyed [list $inst $band [expr {$eastward ? $x : -$x}] $y]
+        set sign [expr {$eastward ? 1 : -1}]
+        lappend keyed [list $inst $band [expr {$sign * $sum_x / $count}] $group [expr {$sign * $x}]]
     }
-    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 4 $keyed]
+    set ordered [lsort -index 3 $ordered]
+    set ordered [lsort -real -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
     return [list [lmap item $ordered {lindex $item 0}] $bands]
 }
