@@ -25,11 +25,16 @@ $(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl flow/port_b
 $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,tree,$(TOP_DIR)/stitch.odb,$(TOP_TREE_ENV) CTS_STEP=tree)
 
+# The ADC samples, the timing correction and the equalizer outputs pass through delay cells at
+# their ports, since their hold from the mean clock arrival took five buffers for each ADC register.
+PORT_DELAY_CELL := HB4xp67_ASAP7_75t_L
+PORT_DELAY_PORTS := adc_xi* adc_xq* adc_yi* adc_yq* timing_correction* eq_data* eq_valid eq_overflow
+
 $(TOP_DIR)/stamps/hold: $(TOP_DIR)/tree.odb $(TILE_VIEW_DIR)/resampler_tile_fast.lib flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,hold)
+	$(call stamp,hold $(PORT_DELAY_CELL) $(PORT_DELAY_PORTS))
 
 $(TOP_DIR)/hold.odb: $(TOP_DIR)/stamps/hold
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) CTS_STEP=hold)
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) CTS_STEP=hold PORT_DELAY_CELL=$(PORT_DELAY_CELL) PORT_DELAY_PORTS="$(PORT_DELAY_PORTS)")
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/hold.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,setup)

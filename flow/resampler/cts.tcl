@@ -105,6 +105,36 @@ switch $step {
     }
     hold {
         set_propagated_clock [all_clocks]
+
+        # Make the buffers of the ports in PORT_DELAY_PORTS delay cells
+        # The ADC inputs and the equalizer outputs are timed from the mean clock arrival with a
+        # least delay of 0, and the derates on the register's branch and on the reference's have no
+        # common path to credit. Each ADC port register needed about 43 ps of hold, five buffers of
+        # 10 ps, and 1,018 of the 1,602 equalizer outputs missed hold by up to 8 ps after routing.
+        # A delay cell gives about 30 ps at the fast corner, and these paths have some 300 ps of
+        # setup to spare. adc_valid steers the correction registers' load and keeps its buffer. The
+        # cells are held, so that repair does not size them back to buffers.
+        set block [ord::get_db_block]
+        set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+        set delayed 0
+        foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+            set net [[$block findBTerm [get_full_name $port]] getNet]
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend buffers [$iterm getInst]
+                }
+            }
+            if {[llength $buffers] != 1} {
+                error "hold: port [get_full_name $port] has [llength $buffers] buffers, expected one"
+            }
+            set buffer [lindex $buffers 0]
+            $buffer swapMaster $delay_master
+            $buffer setDoNotTouch 1
+            incr delayed
+        }
+        puts "hold: $delayed port buffers made $::env(PORT_DELAY_CELL)"
+
         estimate_parasitics -placement
         report_worst_slack -min
         report_tns -min
