@@ -8,15 +8,13 @@ set_propagated_clock [all_clocks]
 # behind the others, so the clock nets keep to the layers that the tree was priced on.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# Route globally, with room kept on M2 for pin access
-# Above M2 the top needs nearly every track east of the tiles, where the bank pins, the rotator and
-# the read side meet: a reserve of a quarter there left twice the overflow of one of 5%. M7 keeps
-# 10%. When the tiles' M6 supply pins reached M8 through via arrays as long as the pins, whose M7
-# pads global routing did not see, M7 needed 30%, and the clock nets that cross the tile column
-# on M7 overflowed in the channels; the tiles now take their supply through M7 straps.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M6 0.05
-set_global_routing_layer_adjustment M7 0.10
+# Route globally on the full track capacity of every layer
+# Reserves of 25% on M2, 5% on M3 to M6 and 10% on M7 left 35 tracks of overflow, every one in the
+# gcells that straddle the east corners of the tiles, where the channels meet the tiles' result
+# pins, and each on an edge with free tracks. No reserve on M3 to M7 still left 20 on M2. The
+# detailed router routed guides without any reserve clean, in one pass more and as long.
+set_global_routing_layer_adjustment M2-M7 0
+
 # A first pass may go on with overflow, to see the detailed router's faults, when the make
 # variable ROUTE_OVERFLOW is 1; the faults are then listed as misses.
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW) eq "1"} {
