@@ -64,7 +64,7 @@ $(TILE_BE_DIR)/final.gds: $(TILE_BE_DIR)/final.def flow/gds_merge.py
 
 # Abstract and timing views of the routed tile, one session for each corner
 $(TILE_BE_DIR)/stamps/routed_views_%: $(TILE_BE_DIR)/route.odb $(TILE_BE_DIR)/final.spef flow/resampler_tile/views.tcl $(TILE_STAGE_INPUTS) FORCE
-	$(call stamp,$*)
+	$(call stamp,$* $(TILE_STRAP_OFFSET) $(TILE_STRAP_PITCH))
 
 $(TILE_VIEW_DIR)/resampler_tile.lef: $(TILE_VIEW_DIR)/resampler_tile_slow.lib ;
 
