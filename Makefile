@@ -29,10 +29,21 @@ CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 SYNTH_LEAK_PRICE := 0.3
 
 # Floorplan utilizations: scan netlist cells over the tile core, and over what the top leaves for its cells
-# The top is planned at 50%, not the specification's 62%: its cells grow by about 40% through repair,
-# clock trees and hold buffers, and at 62% and 55% its global route overflowed (runs/2026-12-23-top-backend.rst).
+# The top is planned at 51%, not the specification's 62%: its cells grow by about 40% through repair,
+# clock trees and hold buffers, and at 62% its detailed routing did not converge in the rotator strip
+# (runs/2026-12-24-top-timing.rst). 51% is the least that keeps the die within its area goal.
+# The tile's outline is planned for the top at 50%, which gives it 77 rows. Planned at 53%, the tile
+# took 76 rows and 4 um more width, the rotator strip lost 1.4 um, and global routing timed the
+# rotator's stages 180 ps short, against 30 ps with the 77-row tile.
 TILE_UTILIZATION := 0.68
-TOP_UTILIZATION := 0.50
+TOP_UTILIZATION := 0.51
+TILE_OUTLINE_TOP_UTILIZATION := 0.50
+
+# The top's M7 straps over the tiles, which join the tiles' M6 supply pins to the top's M8 mesh
+# Offsets count from the tile's origin, VSS first, and each net repeats at the pitch. The tile's
+# abstract cuts its supply pins into pieces, one around each strap of its net.
+TILE_STRAP_OFFSET := 2.0
+TILE_STRAP_PITCH := 5.4
 
 # Lanes per tile, from the sizing package
 LANES_PER_TILE := $(shell sed -n 's/.*LANES_PER_TILE = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
@@ -56,7 +67,7 @@ TOP_DIR := build/resampler
 TILE_STAGE_INPUTS := constraints/resampler_tile.sdc flow/load.tcl $(PNR_HOOKS)
 TOP_STAGE_INPUTS := constraints/resampler.sdc flow/load.tcl $(PNR_HOOKS) $(TILE_DIR)/resampler_tile_slow.lib
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION LANES_PER_TILE
+export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION TILE_OUTLINE_TOP_UTILIZATION LANES_PER_TILE TILE_STRAP_OFFSET TILE_STRAP_PITCH
 export FLOW_DIR := $(CURDIR)/flow
 export SYNTH_THREADS
 
@@ -109,7 +120,7 @@ TILE_FAST_ENV = $(subst $(SLOW_LIBS),$(FAST_LIBS),$(TILE_ENV))
 TILE_TYPICAL_ENV = $(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TILE_ENV))
 
 $(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl $(TILE_STAGE_INPUTS) FORCE
-	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TOP_UTILIZATION) $(LANES_PER_TILE))
+	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TILE_OUTLINE_TOP_UTILIZATION) $(LANES_PER_TILE))
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/floorplan.tcl,floorplan,,$(TILE_ENV))
@@ -172,7 +183,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_ENV))
 
 $(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,)
+	$(call stamp, $(TILE_STRAP_OFFSET) $(TILE_STRAP_PITCH))
 
 $(TOP_DIR)/grid.odb: $(TOP_DIR)/stamps/grid
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/grid.tcl,grid,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
@@ -384,7 +395,7 @@ signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HA
 	@status=0; \
 	signoff run signoff/resampler_tile.toml || status=1; \
 	signoff run signoff/resampler.toml || status=1; \
-	for check in four-state tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios; do \
+	for check in four-state operand-hold tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
