@@ -59,6 +59,20 @@ if {$port_margin > 0} {
     }
     puts "hold eco: [llength $outputs] scan outputs of the core chains get [expr {2 * $port_margin}] ps more hold margin"
 }
+# Give the registers named in REGISTER_HOLD_PATTERNS a small hold margin
+# Sign-off read one port_sample to history_word path at the fast corner 2.4 ps worse than this
+# session, where the history registers take each sample one cycle after the port registers along a
+# short wire, and missed it by 0.35 ps after this round's 2 ps margin in run M5.
+set register_margin [expr {[info exists ::env(REGISTER_HOLD_MARGIN)] ? $::env(REGISTER_HOLD_MARGIN) : 0}]
+if {$register_margin > 0} {
+    set register_clock_pins [get_pins -quiet -of_objects [get_cells -quiet $::env(REGISTER_HOLD_PATTERNS)] -filter "is_clock"]
+    if {![llength $register_clock_pins]} {
+        error "hold eco: REGISTER_HOLD_PATTERNS match no register"
+    }
+    set_clock_uncertainty -hold [expr {8 + $register_margin}] $register_clock_pins
+    puts "hold eco: [llength $register_clock_pins] registers of $::env(REGISTER_HOLD_PATTERNS) get $register_margin ps more hold margin"
+}
+
 # Give the equalizer outputs a small hold margin
 # The flat timing across both levels counts an output's hold from the mean clock arrival of all
 # registers, the tiles' included, which at the fast corner stands about 4 ps later than the mean of

@@ -72,12 +72,17 @@ PLAIN_HOLD_PORTS := core_rst_n
 OUTPUT_HOLD_MARGIN := 6
 OUTPUT_HOLD_PORTS := eq_data[*] eq_valid eq_overflow
 
+# The history registers keep 3 ps more hold, since sign-off read a port_sample to history_word path
+# 2.4 ps worse than this level's extraction.
+REGISTER_HOLD_MARGIN := 3
+REGISTER_HOLD_PATTERNS := u_history.history_word*
+
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP) $(PLAIN_HOLD_PORTS) $(OUTPUT_HOLD_MARGIN) $(OUTPUT_HOLD_PORTS))
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP) $(PLAIN_HOLD_PORTS) $(OUTPUT_HOLD_MARGIN) $(OUTPUT_HOLD_PORTS) $(REGISTER_HOLD_MARGIN) $(REGISTER_HOLD_PATTERNS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
-	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)" PLAIN_HOLD_PORTS="$(PLAIN_HOLD_PORTS)" OUTPUT_HOLD_MARGIN=$(OUTPUT_HOLD_MARGIN) OUTPUT_HOLD_PORTS="$(OUTPUT_HOLD_PORTS)")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)" PLAIN_HOLD_PORTS="$(PLAIN_HOLD_PORTS)" OUTPUT_HOLD_MARGIN=$(OUTPUT_HOLD_MARGIN) OUTPUT_HOLD_PORTS="$(OUTPUT_HOLD_PORTS)" REGISTER_HOLD_MARGIN=$(REGISTER_HOLD_MARGIN) REGISTER_HOLD_PATTERNS="$(REGISTER_HOLD_PATTERNS)")
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 
