@@ -146,9 +146,12 @@ if {$cell_power <= 0.0} {
 
 # Feed points of a rail
 # A tile is fed along the whole of its M6 supply pins, which the top's M8 straps cover. The top is fed
-# from bump pads of 16 um on a 40 um pitch for each rail, with VSS offset by half a pitch in x and y,
-# and the array centred on the die. A pad feeds the M9 straps of its net that it covers, at points
-# 1 um apart. With IR_FEED=point a pad feeds one point only, at its middle, as a test of the spacing.
+# from bump pads of 16 um on a 40 um pitch for each rail, in columns that hold both rails, with VSS
+# offset by half a pitch in y, and the array centred on the die. A pad feeds the M9 straps of its net
+# that it covers, at points 1 um apart. With IR_FEED=point a pad feeds one point only, at its middle,
+# as a test of the spacing.
+# With VSS offset in x as well, the die's 440 um left the VSS columns 32 um short of the east edge,
+# where the banks draw most of the top's power, and the east band's current ran 32 um along M8.
 set feed [expr {[info exists ::env(IR_FEED)] ? $::env(IR_FEED) : "pad"}]
 set spacing 1.0
 
@@ -209,7 +212,7 @@ proc feed_points {net_name} {
     set pitch 40.0
     set pad 16.0
     set shift [expr {$net_name eq "VSS" ? $pitch / 2 : 0.0}]
-    set x_first [expr {fmod($die_width / 2 + $shift - $pad / 2, $pitch) + $pad / 2}]
+    set x_first [expr {fmod($die_width / 2 - $pad / 2, $pitch) + $pad / 2}]
     set y_first [expr {fmod($die_height / 2 + $shift - $pad / 2, $pitch) + $pad / 2}]
     set pads 0
     for {set x $x_first} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
