@@ -365,6 +365,11 @@ check-floorplan: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb
 	LEVEL=resampler FLOORPLAN_DEF=$(TOP_DIR)/floorplan.def PLACED_DEF=$(TOP_DIR)/place.def BANKS=$(shell expr 8 \* $(LANES_PER_TILE)) \
 	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" $(FLOORPLAN_CHECK_ENV) $(PICTURE_RUN) scripts/check_floorplan.tcl
 
+# The tiles' scan inputs reach only scan flops' SI pins, under the held scan enable, which the top's
+# functional constraints rest on
+scan-input-proof: $(TILE_DIR)/final.v $(TOP_DIR)/final.v
+	python3 scripts/scan_input_proof.py --tile $(TILE_DIR)/final.v --top $(TOP_DIR)/final.v
+
 model-test:
 	python3 tests/test_model.py
 
@@ -387,7 +392,7 @@ check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_ti
 	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log --log $(TOP_DIR)/logs/hold_eco.log \
 	--timing-log $(TOP_DIR)/logs/final_timing.log --hold-log $(TOP_DIR)/logs/hold_eco.log
 
-ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
+ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift scan-input-proof check-route check-floorplan signoff-early equivalence-tile
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
@@ -395,12 +400,12 @@ signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HA
 	@status=0; \
 	signoff run signoff/resampler_tile.toml || status=1; \
 	signoff run signoff/resampler.toml || status=1; \
-	for check in four-state operand-hold tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
+	for check in four-state operand-hold scan-input-proof tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: check-floorplan check-route model-test four-state operand-hold signoff-function signoff-early ci signoff
+.PHONY: check-floorplan check-route scan-input-proof model-test four-state operand-hold signoff-function signoff-early ci signoff
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl [CORNER=fast]
 LEVEL ?= resampler
