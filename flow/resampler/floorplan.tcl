@@ -300,6 +300,32 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + round($halo * $units)}] [expr {[$box yMax] + round($halo_y * $units)}]
 }
 
+# Cut the rows between the outer bank rows and the core's edge
+# The bank grid ends at the halos, so the VSS rails of these few rows reach no M5 strap that meets an
+# M8 strap of their net, and run 25 um on M2 to the bands beside: the drop check read 63 mV (9%) on
+# VSS at the read side's cells above the north bank row.
+set bank_west 1e12
+set bank_east 0
+set bank_south 1e12
+set bank_north 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bank_west [expr {min($bank_west, [$box xMin])}]
+    set bank_east [expr {max($bank_east, [$box xMax])}]
+    set bank_south [expr {min($bank_south, [$box yMin])}]
+    set bank_north [expr {max($bank_north, [$box yMax])}]
+}
+set core_box [$block getCoreArea]
+set halo_dbu [expr {round($halo * $units)}]
+set edge_rows [cut_rows_round $block [expr {$bank_west - $halo_dbu}] [expr {$bank_north + $halo_dbu}] \
+    [expr {$bank_east + $halo_dbu}] [$core_box yMax]]
+incr edge_rows [cut_rows_round $block [expr {$bank_west - $halo_dbu}] [$core_box yMin] \
+    [expr {$bank_east + $halo_dbu}] [expr {$bank_south - $halo_dbu}]]
+puts "top bank block: $edge_rows rows cut between the outer bank rows and the core edge"
+
 # Place taps and end caps in the rows that are left
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 0 -halo_width_y 0
 
