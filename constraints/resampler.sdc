@@ -123,13 +123,14 @@ for {set scan_index 0} {$scan_index < $scan_port_count} {incr scan_index} {
     set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$scan_index\]"]
 }
 
-# Drop the paths from the scan ports into the tiles' scan inputs in functional mode
+# Drop the setup of the paths from the scan ports into the tiles' scan inputs in functional mode
 # A tile's scan inputs reach only the SI pins of scan flops whose scan enable is the held-low
 # scan_en, so in functional mode they capture nothing; the tile's timing view carries the arc
 # without that condition. scripts/scan_input_proof.py shows this in both final netlists (make
-# scan-input-proof). Scan shift keeps these paths, at its own period.
+# scan-input-proof). Hold stays, so that the flow repairs the hold that scan shift needs, and scan
+# shift keeps both checks at its own period.
 if {$mode ne "shift"} {
-    set_false_path -from [get_ports -quiet {scan_in[*]}] -to [get_pins -quiet {u_tile*/scan_in[*]}]
+    set_false_path -setup -from [get_ports -quiet {scan_in[*]}] -to [get_pins -quiet {u_tile*/scan_in[*]}]
 }
 
 # Crossings

@@ -57,6 +57,13 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[
 reason = "the registers are word-aligned and take word transfers alone (HSIZE), every transfer completes alone, so burst type and protection do not matter, HTRANS[1] tells an active transfer from an idle or busy one, and no writable register is wider than 24 bits"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so the tiles' scan inputs reach only SI pins of scan flops that take D, and capture nothing; the functional constraints drop the setup of these paths, and make scan-input-proof shows the structure in both final netlists"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_register_sender.request", "u_control.u_register_receiver.acknowledge", "u_control.u_status_sender.request", "u_control.u_status_receiver.acknowledge"]
 reason = "four-phase handshake: each request and acknowledge enters a two-flop synchronizer in the other domain"
