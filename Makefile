@@ -40,8 +40,8 @@ TOP_UTILIZATION := 0.51
 TILE_OUTLINE_TOP_UTILIZATION := 0.50
 
 # The top's M7 straps over the tiles, which join the tiles' M6 supply pins to the top's M8 mesh
-# Offsets count from the tile's origin, VSS first, and each net repeats at the pitch. The tile's
-# abstract cuts its supply pins into pieces, one around each strap of its net.
+# VSS comes first and each net repeats at the pitch. The tile's abstract cuts its supply pins into
+# pieces a pitch long, starting from the same offset.
 TILE_STRAP_OFFSET := 2.0
 TILE_STRAP_PITCH := 5.4
 
@@ -204,10 +204,10 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 top-stitch: $(TOP_DIR)/stitch.odb
 
 $(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(CORE_SCAN_CHAINS))
+	$(call stamp,$(CORE_SCAN_CHAINS) test-control-slew)
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
-	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1" TEST_CONTROL_SLEW=1)
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \

@@ -563,8 +563,21 @@ if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/planned_latency.tcl]} {
 }
 
 # Buffer scan_en and the new scan nets
+# Where TEST_CONTROL_SLEW is 1, the test controls' case analysis is lifted for this repair: held
+# constant, their nets carry no slew in the timer and repair passes them by, while sign-off measured
+# 0.386 ns at the top's clock gates' test enables against a limit of 0.32 ns.
+set test_controls {}
+if {[info exists ::env(TEST_CONTROL_SLEW)] && $::env(TEST_CONTROL_SLEW)} {
+    set test_controls [get_ports -quiet {scan_en test_mode}]
+}
+if {[llength $test_controls]} {
+    unset_case_analysis $test_controls
+}
 estimate_parasitics -placement
 repair_design
+if {[llength $test_controls]} {
+    set_case_analysis [expr {[info exists ::mode] && $::mode eq "shift"}] $test_controls
+}
 detailed_placement
 
 # Repair the scan paths that the chains added
