@@ -20,11 +20,11 @@ if {$routed} {
 }
 
 # Write the abstract once, from the slow session
-# Each M6 supply pin is cut into pieces, one around each of the top's M7 straps of its net, so that
-# the top's drop analysis, which joins a macro pin shape at its centre, takes the tile's current in
-# where the straps land rather than at the middle of a 300 um strap. The pieces abut, so the pins
-# still cover all of the strap metal. Only the abstract changes: the tile's own database keeps
-# whole pins, on which its own drop is judged.
+# Each M6 supply pin is cut into pieces one strap pitch long, so that the top's drop analysis, which
+# joins a macro pin shape at its centre, takes the tile's current in beside each of the top's M7
+# straps rather than at the middle of a 300 um strap. Each piece holds one strap of its net wherever
+# the straps land. The pieces abut, so the pins still cover all of the strap metal. Only the
+# abstract changes: the tile's own database keeps whole pins, on which its own drop is judged.
 if {$::env(VIEW_CORNER) eq "slow"} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
