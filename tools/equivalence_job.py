@@ -56,21 +56,43 @@ def tie_box_inputs(path, ties):
     path.write_text(text)
 
 
+def fold_gate_copies(text, gate_prefix):
+    block = re.compile(r"^\s*" + re.escape(gate_prefix) + r"\S*\s+(\\\S+|\S+)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
+    gates = {}
+    for match in block.finditer(text):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2))}
+        gates[match.group(1).lstrip("\\")] = (match.group(0), pins.get("GCLK"))
+
+    # A copy bears the name of its original and one more word
+    copies = sorted((name, name.rsplit("_", 1)[0]) for name in gates if name.rsplit("_", 1)[0] in gates)
+
+    for name, original in copies:
+        text_block, gated = gates[name]
+        target = gates[original][1]
+        if not gated or not target:
+            sys.exit(f"equivalence: clock gate {name} or {original} drives no net")
+
+        # Move the copy's readers onto the original's net, and drop the copy and its net
+        text = text.replace(text_block, "", 1)
+        text = re.sub(r"^\s*wire\s+" + re.escape(gated) + r"\s*;[ \t]*\n", "", text, count=1, flags=re.M)
+        spelled = f"({target} )" if target.startswith("\\") else f"({target})"
+        text, moved = re.subn(r"\(\s*" + re.escape(gated) + r"\s*\)", lambda match: spelled, text)
+        if re.search(r"(?<![\w$.\\])" + re.escape(gated) + r"(?=[\s,;)}])", text):
+            sys.exit(f"equivalence: net {gated} of clock gate copy {name} is read other than by a whole pin")
+        print(f"equivalence: folded clock gate copy {name} into {original}, {moved} pins moved")
+    return text, len(copies)
+
+
 def quoted_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(arguments, work, libraries, hints):
-    lines = [
-        "input_paths:",
-        "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
-        "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']",
+def write_job(arguments, work, libraries, designs, claim):
+    lines = ["input_paths:"] + [f"  - {quoted_list(files)}" for files in designs] + [
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted_list(libraries)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+    ] + claim + [
         f"clock: {quoted_list(arguments.clock)}",
     ]
 
@@ -87,8 +109,6 @@ def write_job(arguments, work, libraries, hints):
     if arguments.constant:
         pairs = ", ".join(arguments.constant)
         lines.append(f"constants: {{{pairs.replace('=', ': ')}}}")
-    if hints:
-        lines.append(f"hints: {quoted_list(hints)}")
     lines += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
@@ -97,6 +117,17 @@ def write_job(arguments, work, libraries, hints):
     ]
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
     print(f"equivalence: wrote {work / 'job.yaml'}")
+
+
+def copy_libraries(arguments, inputs):
+    libraries = list(arguments.lib)
+    for library in arguments.macro_lib:
+        path = pathlib.Path(library)
+        if not path.is_file():
+            sys.exit(f"equivalence: macro library {path} is missing")
+        shutil.copy(path, inputs / path.name)
+        libraries.append(f"inputs/{path.name}")
+    return libraries
 
 
 def prepare(arguments):
@@ -108,19 +139,13 @@ def prepare(arguments):
 
     # Copy the inputs one folder below the real working folder
     copy_netlist(netlist, inputs / "netlist.v", arguments.remove_port)
-    libraries = list(arguments.lib)
-    for library in arguments.macro_lib:
-        path = pathlib.Path(library)
-        if not path.is_file():
-            sys.exit(f"equivalence: macro library {path} is missing")
-        shutil.copy(path, inputs / path.name)
-        libraries.append(f"inputs/{path.name}")
+    libraries = copy_libraries(arguments, inputs)
 
     # Copy the synthesis stages as search hints, where synthesis left them
-    hints = []
+    claim = ["mode: replace", "golden_x: free", "coarse_cells: true"]
     if arguments.hints and pathlib.Path(arguments.hints).is_dir():
         shutil.copytree(arguments.hints, inputs / "stages")
-        hints.append("inputs/stages")
+        claim.append("hints: ['inputs/stages']")
     else:
         print(f"equivalence: no synthesis stages at {arguments.hints}, the search runs without hints")
 
@@ -129,7 +154,23 @@ def prepare(arguments):
         tie_box_inputs(inputs / "reference.v", arguments.tie_box_input)
         tie_box_inputs(inputs / "netlist.v", arguments.tie_box_input)
 
-    write_job(arguments, work, libraries, hints)
+    # Prove the netlist in two steps where the layout copied clock gates
+    # The register search pairs no register behind a copy of a clock gate with the reference. So the
+    # reference is proven against the netlist with each copy folded into its original, and that
+    # netlist against the whole one register by register, where copies may stand for their original.
+    if arguments.gate_copies:
+        steps = pathlib.Path(arguments.gate_copies)
+        (steps / "inputs").mkdir(parents=True)
+        shutil.copy(inputs / "netlist.v", steps / "inputs" / "netlist.v")
+        folded, count = fold_gate_copies((inputs / "netlist.v").read_text(), arguments.gate_cell)
+        (inputs / "netlist.v").write_text(folded)
+        (steps / "inputs" / "folded.v").write_text(folded)
+        print(f"equivalence: {count} clock gate copies folded into their originals")
+        write_job(arguments, steps, copy_libraries(arguments, steps / "inputs"),
+                  [["inputs/folded.v"], ["inputs/netlist.v"]], ["mode: strict", "registers: paired", "cloned_gates: allow"])
+
+    boxes = "inputs/reference.v.boxes"
+    write_job(arguments, work, libraries, [["inputs/reference.v", boxes], ["inputs/netlist.v", boxes]], claim)
 
 
 def verdict(arguments):
@@ -167,6 +208,8 @@ def main():
     job.add_argument("--reset", nargs="*", default=[])
     job.add_argument("--reset-cycles", type=int, default=8)
     job.add_argument("--hints")
+    job.add_argument("--gate-copies", help="working folder of the step from folded clock gate copies to the netlist")
+    job.add_argument("--gate-cell", default="ICG", help="start of the clock gate cell names")
     job.add_argument("--threads", type=int, default=4)
     job.add_argument("--wall", type=int, default=1800)
 
