@@ -354,7 +354,7 @@ check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_ti
 	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log --log $(TOP_DIR)/logs/hold_eco.log \
 	--timing-log $(TOP_DIR)/logs/final_timing.log --hold-log $(TOP_DIR)/logs/hold_eco.log
 
-ci: model-test four-state signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile
+ci: model-test four-state signoff-function place top-stitch tile-final top-final tile-scan-shift check-route check-floorplan signoff-early equivalence-tile equivalence-top
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
