@@ -34,6 +34,11 @@ SYNTH_LEAK_PRICE := 0.3
 TILE_UTILIZATION := 0.68
 TOP_UTILIZATION := 0.50
 
+# Top utilization that the tile's outline plans for, apart from the top's own
+# At a top of 62% the tile fell to 73 rows, whose west edge holds too few slots for its inputs two
+# tracks apart, so a denser top keeps the tile of this plan and narrows its own outline instead.
+TILE_PLAN_UTILIZATION := 0.53
+
 # Lanes per tile, from the sizing package
 LANES_PER_TILE := $(shell sed -n 's/.*LANES_PER_TILE = \([0-9]*\);.*/\1/p' rtl/resampler_pkg.sv)
 
@@ -56,7 +61,7 @@ TOP_DIR := build/resampler
 TILE_STAGE_INPUTS := constraints/resampler_tile.sdc flow/load.tcl $(PNR_HOOKS)
 TOP_STAGE_INPUTS := constraints/resampler.sdc flow/load.tcl $(PNR_HOOKS) $(TILE_DIR)/resampler_tile_slow.lib
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION LANES_PER_TILE
+export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION TILE_PLAN_UTILIZATION LANES_PER_TILE
 export FLOW_DIR := $(CURDIR)/flow
 export SYNTH_THREADS
 
@@ -109,7 +114,7 @@ TILE_FAST_ENV = $(subst $(SLOW_LIBS),$(FAST_LIBS),$(TILE_ENV))
 TILE_TYPICAL_ENV = $(subst $(SLOW_LIBS),$(TYPICAL_LIBS),$(TILE_ENV))
 
 $(TILE_DIR)/stamps/floorplan: $(TILE_DIR)/synth/resampler_tile.v constraints/resampler_tile.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler_tile/floorplan.tcl $(TILE_STAGE_INPUTS) FORCE
-	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TOP_UTILIZATION) $(LANES_PER_TILE))
+	$(call stamp,$(TOP_CELL_AREA) $(TILE_UTILIZATION) $(TILE_PLAN_UTILIZATION) $(LANES_PER_TILE))
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan
 	$(call layout_stage,$(TILE_DIR),resampler_tile,flow/resampler_tile/floorplan.tcl,floorplan,,$(TILE_ENV))

@@ -51,9 +51,17 @@ set column_height [expr {8 * $tile_height + 6 * $plain_channel + $clock_channel}
 set margin 1.08
 set needed [expr {$free_area + $bank_area + $tile_width * $column_height}]
 set die_height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $needed))) / 4}]
-set die_height [expr {max($die_height, $column_height + 2 * $margin)}]
 set die_height [expr {round(($die_height - 2 * $margin) / 0.27) * 0.27 + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
+
+# Narrow the die where the tile column is taller than the 2:1 outline
+# The tile's outline is planned for its own top utilization, so a denser top keeps the column's
+# height and takes the area it needs from the width.
+if {$die_height < $column_height + 2 * $margin} {
+    set die_height [expr {ceil($column_height / 0.27 - 1e-6) * 0.27 + 2 * $margin}]
+    set die_width [expr {$needed / ($die_height - 2 * $margin) + 2 * $margin}]
+    set die_width [expr {round(($die_width - 2 * $margin) / 0.054) * 0.054 + 2 * $margin}]
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set left_area [expr {$core_width * $core_height - $tile_width * $column_height - $bank_area}]

@@ -21,7 +21,7 @@ set margin_y 0.54
 set top_margin 1.08
 set strap_pitch 5.4
 set bank_area [expr {8 * $::env(LANES_PER_TILE) * (6.08 + 4.0) * (16.8 + 4.0)}]
-set top_free_area [expr {$::env(TOP_CELL_AREA) / $::env(TOP_UTILIZATION)}]
+set top_free_area [expr {$::env(TOP_CELL_AREA) / $::env(TILE_PLAN_UTILIZATION)}]
 set best_rows 0
 set best_error 1e12
 for {set rows 40} {$rows <= 200} {incr rows} {
