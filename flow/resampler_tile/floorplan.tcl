@@ -65,8 +65,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Pins stand two tracks apart: on neighbouring tracks the top's router found no room for the vias
 # beside the 376 inputs of each tile and left some 1,300 violations along the west edges. Pins then
 # come within 0.3 um of the corners, since the default keep-out left seven slots too few.
+# The results keep 3 um from the east corners. There the channels between the tiles open into the
+# rotator strip, and at a top of 62% the router left its last violations on the result pins nearest
+# the corners. The middle of the edge holds 280 slots for the 207 outputs.
+set result_keepout 3.0
 set_io_pin_constraint -direction INPUT -region left:*
-set_io_pin_constraint -direction OUTPUT -region right:*
+set_io_pin_constraint -direction OUTPUT -region [format "right:%.3f-%.3f" $result_keepout [expr {$die_height - $result_keepout}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 0.3
 
 save_stage floorplan
