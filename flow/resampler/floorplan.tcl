@@ -292,6 +292,28 @@ if {$die_height - $margin - $column_top > $halo} {
     create_blockage -region [list $middle_left $column_top $middle_right [expr {$die_height - $margin}]] -soft
 }
 
+# Keep the east mouths of the channels free of cells
+# The tiles' result pins run to within 0.3 um of their corners, where the vertical wires of the
+# rotator strip pass and the channels open into it. At a top of 62% the router's last violations
+# all lay within 3 um of the tiles' east edge at these corners, among the pins of cells placed in
+# the channel rows there, so the rows are cut out of each mouth from 4 um inside the channel to 3 um
+# into the strip.
+set mouth_depth 4.0
+set mouth_reach 3.0
+set mouth_left [expr {round(($tile_x + $tile_width - $mouth_depth) * $units)}]
+set mouth_right [expr {round(($tile_x + $tile_width + $mouth_reach) * $units)}]
+set mouths 0
+for {set t 0} {$t < 7} {incr t} {
+    if {$t == 3} {
+        continue
+    }
+    set bottom [expr {round(([tile_y [expr {$t + 1}]] + $tile_height) * $units)}]
+    set top [expr {round([tile_y $t] * $units)}]
+    cut_rows_round $block $mouth_left $bottom $mouth_right $top
+    incr mouths
+}
+puts "top channel mouths: rows cut out of $mouths at the tiles' east corners"
+
 # Cut the rows round the macros
 # The banks keep 2 um on every side. The tiles keep 2 um at their pin edges but only two rows
 # above and below, where they have no pins, so that each channel between two tiles holds 15 rows
