@@ -64,7 +64,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the overlap, over M7's maximum width, and split single cuts leave M7 pads under its minimum
 # height. M7 straps cross both instead, 0.544 um wide every 2.7 um, so that the current of a tile
 # pin travels at most 1.35 um along it. The M6 to M7 cuts stand 78 nm apart for V6 spacing.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells resampler_tile
+# The grid keeps 0.3 um above and below each tile free of the core's straps. The tiles stand at
+# whole M8 pitches, off the row grid, and on the 439.6 um die the channels' M5 straps ended 60 nm
+# from the tiles' bottom edges, inside M5's spacing to the abstract's obstruction: the router's
+# last check counted 114 faults there.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells resampler_tile -halo {0 0.3 0 0.3}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing [expr {$::env(TILE_STRAP_PITCH) / 2 - 0.544}] -pitch $::env(TILE_STRAP_PITCH) -offset $::env(TILE_STRAP_OFFSET)
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
