@@ -395,11 +395,14 @@ check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_ti
 ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift scan-input-proof check-route check-floorplan signoff-early equivalence-tile equivalence-top
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
+# Every step runs, and the target fails at the end if any of them failed. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv in place of comparing them, for a run that sets a
+# new record.
+SIGNOFF_RECORD ?=
 signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HANDOFF_VIEWS)
 	@status=0; \
-	signoff run signoff/resampler_tile.toml || status=1; \
-	signoff run signoff/resampler.toml || status=1; \
+	signoff run signoff/resampler_tile.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/resampler.toml $(SIGNOFF_RECORD) || status=1; \
 	for check in four-state operand-hold scan-input-proof tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
