@@ -86,6 +86,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Carry the constraints' functional exception into the tiles
+# The constraints drop the setup of the paths from the scan ports to the tiles' scan input pins,
+# which flat are hierarchical pins and no endpoint, so the same paths are dropped through them.
+if {$mode ne "shift"} {
+    set tile_scan_pins [get_pins -quiet {u_tile*/scan_in[*]}]
+    if {![llength $tile_scan_pins]} {
+        fail "no tile scan input pins to carry the functional exception through"
+    } else {
+        set_false_path -setup -from [get_ports {scan_in[*]}] -through $tile_scan_pins
+    }
+}
+
 # Check that each SPEF describes its level
 proc spef_design {path} {
     set stream [open $path]
