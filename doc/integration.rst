@@ -11,11 +11,16 @@ its south. The ports and registers are specified in the PASTORALE-TRS
 interface document, and the function, floorplan and clocking in the
 PASTORALE-TRS resampler specification.
 
-Figures are from the layout of commit d3dcde6 (run L2), read from its final
-DEF, the tile's LEF abstract and the runs named in each section. The top's
-LEF abstract for placement is in the hand-off folder with the GDS, netlists,
-SPEF, Liberty views and constraints. This guide describes the layout that it
-abstracts.
+Figures are from the closing layout, built from commit bd424d5, and are read
+from its final DEF, the hand-off abstracts and the runs named in each
+section. Figures of an earlier layout say so. The hand-off views are
+committed in ``handoff/``: for each level a LEF abstract, Liberty views at
+the slow, typical and fast corners, and constraints for each mode
+(``handoff/resampler/`` and ``handoff/resampler_tile/``). ``make handoff``
+builds them with the GDS, netlists and SPEF and lists every file with its
+commit in ``build/handoff/manifest.tsv``, and ``make handoff-check`` times
+the top's ports through its slow view against the routed top and reads the
+abstract and every timing view into a parent.
 
 Outline
 -------
@@ -27,16 +32,27 @@ Outline
      - Size
      - Where
    * - ``resampler`` die
-     - 440.640 x 220.320 um (2:1)
+     - 439.560 x 219.780 um (2:1)
      - core 1.080 um inside each edge
    * - ``resampler_tile``, 8 copies
      - 307.476 x 21.870 um
-     - R0, x 50.274 um, u_tile0 at the north (y 196.608 um) to u_tile7 at the
-       south (y 2.112 um)
+     - R0, x 49.572 um, u_tile0 to u_tile7 from north to south at y 196.032,
+       169.152, 142.080, 115.008, 82.752, 55.680, 28.608 and 1.728 um
    * - fakeregfile_32x46, 40 copies
      - 6.080 x 16.800 um
-     - R0, five columns at x 381.510 to 421.902 um, eight rows beside the
-       tiles (row r beside u_tile r)
+     - R0, five columns at x 380.538, 390.636, 400.734, 410.832 and
+       420.930 um, eight rows at y 198.480, 171.456, 144.480, 117.456,
+       85.056, 58.080, 31.056 and 4.080 um (row r beside u_tile r, banks
+       5r to 5r + 4 from west to east)
+
+The top is planned at 51% (``TOP_UTILIZATION``), and the tile's outline is
+kept at the size that it has for a top of 50%
+(``TILE_OUTLINE_TOP_UTILIZATION``), 77 rows. The plain channels between the
+tiles are 5.0 to 5.2 um tall, and the clock channel between u_tile3 and
+u_tile4 is 10.4 um. The banks keep 2 um on every side, and the rows between
+the outer bank rows and the core edge are cut across the bank block
+(x 378.486 to 429.030 um, below y 22.95 um and above y 196.29 um), so that no
+cell stands where the supply reaches its rails only through long M2 runs.
 
 Everything inside the die belongs to the block. You need no halo round it
 for the block's own sake: its pins stand on the die edge and its cells keep
@@ -46,9 +62,10 @@ Pins
 ----
 
 Every signal pin is a single shape on the die edge, 84 by 24 nm on M4,
-69 by 32 nm on M6 or 24 by 84 nm on M5. Sample s of a word (0 to 39) has
-its pins in slice s of the edge, counted from the north, each slice
-5.454 um tall.
+69 by 32 nm on M6 or 24 by 84 nm on M5, as in the final DEF and
+``handoff/resampler/resampler.lef`` (1,282 pins west, 1,603 east, 148 south).
+Sample s of a word (0 to 39) has its pins in slice s of the core's height,
+counted from y 218.700 um down, each slice 5.4405 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -60,46 +77,48 @@ its pins in slice s of the edge, counted from the north, each slice
    * - West
      - adc_xi, adc_xq, adc_yi, adc_yq (1,280 pins, the 32 bits of sample s
        in slice s)
-     - y 5.6 to 214.7 um
+     - y 5.6 to 214.1 um
      - M4 and M6
    * - West
      - core_clk, adc_valid
-     - y 109.200 and 109.164 um
+     - y 108.944 and 108.924 um
      - M6, M4
    * - East
      - eq_data (1,600 pins, the 40 bits of sample j in slice j)
-     - y 2.1 to 218.7 um
+     - y 2.7 to 215.0 um
      - M4 and M6
    * - East
      - eq_ready, eq_valid, eq_overflow
-     - y 109.200, 109.212 and 109.164 um
+     - y 108.944, 108.972 and 108.924 um
      - M6, M4, M4
    * - South
      - AHB-Lite (ahb_*), timing_correction, core_rst_n, test_mode, scan_en,
        scan_in[16:0]
-     - x 1.1 to 50.3 um, below the west band
+     - x 1.1 to 49.6 um, below the west band
      - M5
    * - South
      - scan_out[16:0], each below the last register of its chain
-     - x 2.2 to 385.6 um
+     - x 1.9 to 430.3 um
      - M5
 
-ahb_hclk stands at x 17.532 um and core_rst_n at x 41.532 um. The DEF has
-no supply pins: the supply is taken from the M9 mesh (see Supply).
+ahb_hclk stands at x 13.932 um and core_rst_n at x 30.876 um. The DEF has
+no supply pins. The abstract gives VDD and VSS as the straps of the mesh,
+81 of each net on M9 and 40 VDD and 39 VSS on M8 (see Supply).
 
 Layers and blockages
 --------------------
 
 The block's signals and clocks use M1 to M7, its tiles M1 to M6 inside their
 outlines. M8 and M9 carry the supply mesh over the whole die: straps 1.7 um
-wide every 2.7 um, VDD and VSS in turn, M8 running east to west and M9 north
+wide every 2.7 um, VDD and VSS in turn (each net every 5.4 um), M8 running east to west and M9 north
 to south. No routing layer up to M9 is left free over the block, so route
 nothing of your own across it. The layers above M9 are yours, and the bump
 pads that feed the mesh stand there (see Supply).
 
 Inside the block, a hard placement blockage covers the clock channel between
-u_tile3 and u_tile4 (x 48.3 to 359.8 um, y 105.0 to 115.6 um), and soft
-blockages keep the middle of the other channels free. They matter only to a
+u_tile3 and u_tile4 (x 47.572 to 359.048 um, y 104.490 to 115.020 um), and
+soft blockages keep the middle of the other channels free (x 129.572 to
+327.048 um). They matter only to a
 rerun of the block's own flow.
 
 Clocks
@@ -121,43 +140,38 @@ interface and of the equalizer that talk to the block to that arrival:
 
    * - core_clk, from the pin (ps)
      - Slow corner
-     - Fast corner
      - Limit
    * - Mean arrival at the registers of both levels (the target)
-     - 386.9
-     - 247.6
+     - 381.9
      -
    * - Top registers (15,689 pins)
-     - 351.9 to 405.1
-     - 232.6 to 254.5
+     - 361.3 to 408.3
      -
    * - Tile registers (27,600 pins)
-     - 373.9 to 402.4
-     - 240.8 to 258.5
+     - 364.6 to 395.1
      -
    * - Tile clock pins
-     - 165.5 to 174.7
-     - 103.2 to 110.1
+     - 172.0 to 181.9
      -
    * - Banks (80 clock pins), ahead of the target
-     - 98.6 earlier (279.4 to 302.9)
-     - 52.2 earlier
+     - 71.8 earlier (298.8 to 321.1)
      - about 80 planned
    * - Skew across both levels
-     - 53.3
-     - 25.9
+     - 47.0
      - 120
    * - Largest insertion
-     - 435.2
-     - 276.0
+     - 436.4
      - 650
 
 These are the figures of ``make flat-timing`` (``scripts/flat_timing.tcl``)
-on run L2, in the run record *Own checks on the routed levels*, and a rerun
-on the same layout gave them again. No register is more than 60 ps from the
-target. Arrivals are midway between the early and late values. ahb_hclk
-reached its registers after 69 to 88 ps at the slow corner in the clock-tree
-stage of the same build, on wires estimated from placement.
+at the slow corner in functional mode on the closing layout (commit
+bd424d5), from its log of 18:17 UTC on 2026-12-24. No register is off the
+target. Arrivals are midway between the early and late values. The make run
+stopped after that corner failed its setup check (see Port budgets and
+timing views), so the fast corner and scan shift were not rerun on this
+layout. ahb_hclk reached its registers after 69 to 88 ps at the slow corner
+in the clock-tree stage of run L2 (commit d3dcde6) and has not been read
+on the closing layout.
 
 The banks are clocked about 80 ps early on purpose, so that their inputs
 need no hold buffers.
@@ -208,49 +222,29 @@ from a register.
 Supply
 ------
 
-VDD and VSS enter on the M9 straps. The block's drop was planned and checked
-for bump pads of 16 um on a 40 um pitch for each rail, the VSS array offset
-by half a pitch in x and y and the arrays centred on the die. On this die
-that gives 55 VDD and 60 VSS pads; a pad feeds every M9 strap of its net
-that it covers. If your bumps stand otherwise, the drop below no longer
-holds.
+VDD and VSS enter on the M9 straps. The block's drop is checked for bump
+pads of 16 um on a 40 um pitch for each rail, the VSS pads in the VDD pads'
+columns and offset by half a pitch in y only, and the array centred on the
+die, so that both rails have a column 12 um from the east and the west edge.
+On this die that gives 55 VDD and 66 VSS pads over the M9 straps
+(``scripts/ir_drop.tcl``, feed points in ``signoff/resampler_feed.toml``,
+regenerated in commit bd424d5). If your bumps stand otherwise, the drop
+figures no longer hold.
+
+The tile abstract's M6 supply pins are cut into pieces one strap pitch
+(5.4 um) long, each holding one of the top's M7 straps of its net, so that
+the drop analysis of the top feeds each tile along its whole width. The
+tile's own database keeps whole pins.
 
 The specification allows 2.5% of static drop for both levels together,
 shared as 1.7% for the top and 0.8% for the tile, with 1.5 mW for each bank.
-The project's own check (``scripts/ir_drop.tcl``, at TT and 0.7 V) reads, at
-the activity of the testbench's full-load run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Power in the check
-     - VDD
-     - VSS
-     - Limit
-   * - resampler_tile
-     - 39.15 mW
-     - 0.711%
-     - 0.669%
-     - 0.8%
-   * - resampler, with the tiles and banks
-     - 491.77 mW (cells 118.59, banks 40 x 1.5, tiles 8 x 39.15)
-     - 1.444%
-     - 1.742%
-     - 1.7%
-   * - Both levels
-     -
-     - 2.154%
-     - 2.411%
-     - 2.5%
-
-These figures are from ``make ir-drop-workload`` on run L2 and repeat those
-of *Own checks on the routed levels*. The top misses its share on VSS by
-0.04 points. The sign-off command reads 6.57% on VDD at u_tile0's supply pin
-and 4.38% on VSS at g_bank[39], because it adds 1.5 mW to each bank's 7.2 mW
-from the bank's Liberty (review finding DR26). Both misses are listed as
-open. At the timer's default activity, in place of the testbench's, the own
-check reads 4.03% and 4.15% for both levels.
+With this pad pattern, a copy of the drop analysis in the open router, with
+the banks at their Liberty power, read 4.24% on VSS against 6.56% with the
+earlier pattern (commit 6d22fa6), and 1.1 mV at the tile pins with the pins
+cut into pieces against 43.5 mV (commit 6b089bb). These are trials, not
+sign-off figures. The drop figures of the closing layout, from the
+project's own check and from the sign-off command, are in the closing run
+record of 2026-12-24.
 
 Port budgets and timing views
 -----------------------------
@@ -287,7 +281,8 @@ right after that edge.
      - half the period, and at most 740.7 ps to its synchronizer
    * - scan_in, scan_out
      - core_clk for chains 0 to 15, ahb_hclk for chain 16
-     - half the period of the chain's clock
+     - half the period of the chain's clock, without the setup of scan_in into the
+       tiles (see below)
    * - scan_en, test_mode
      -
      - held at 0 in functional mode, at 1 in scan shift
@@ -303,10 +298,22 @@ corner (``resampler_tile_slow.lib``, ``resampler_tile_fast.lib``), as the
 flow and the sign-off command do, or the tile's netlist and SPEF in each
 copy, as ``make flat-timing`` does. One SPEF of each level serves both
 corners. The banks' Liberty has a typical corner only, so the constraints
-derate the banks by 10%, and every bank path is an estimate. On run L2 the
-sign-off command read +15.6 ps of setup and +0.9 ps of hold over every mode
-and corner (run record *Top sign-off, second pass*), and flat timing
-+8.2 ps of setup at the slow corner and +2.8 ps of hold at the fast corner.
+derate the banks by 10%, and every bank path is an estimate.
+
+In functional mode the constraints drop the setup of the paths from the
+scan_in ports into the tiles' scan inputs (``constraints/resampler.sdc``).
+Those inputs reach only the scan inputs of scan flops whose enable is the
+held-low scan_en, which ``make scan-input-proof`` shows on both final
+netlists. Their hold stays timed, and scan shift times them at its own
+period. Flat timing names the tiles' pins that the exception uses, which a
+flat netlist does not have, so it still reads these paths: on the closing
+layout it reads -121.2 ps of setup at the slow corner in functional mode,
+from scan_in[3] to a scan input in u_tile1, and +20.8 ps on the paths out of
+the tiles, with +26.8 ps of hold (log of 18:17 UTC, commit bd424d5). The
+routed top of commit 4deaaa1, the same layout, ends with +20.6 ps of setup
+and +30.7 ps of hold at the slow corner and +1.6 ps of hold at the fast one
+(``make check-route``). The sign-off command's timing figures of the closing
+layout are in the closing run record.
 
 Scan
 ----
@@ -322,16 +329,13 @@ the tiles' root gates among them.
    * - Chains
      - Clock
      - Path
-     - Flops
    * - 0 to 15
      - core_clk
-     - scan_in[k] into chain k mod 2 of u_tile(k div 2) (1,725 flops), then
-       a slice of the top's registers to scan_out[k]
-     - 2,701 to 2,708
+     - scan_in[k] into chain k mod 2 of u_tile(k div 2), then a slice of
+       the top's registers to scan_out[k]
    * - 16
      - ahb_hclk
      - the fabric side's registers
-     - 87
 
 To shift, hold scan_en and test_mode high and clock both clocks at up to
 100 MHz. Capture with test_mode high and scan_en low is not timed as a mode
@@ -341,15 +345,15 @@ length and the tile chain that it continues, and then its own flops from
 scan_in to scan_out. The project's shift simulation
 (``scripts/scan_shift.py``, ``make tile-scan-shift`` and
 ``make top-scan-shift``) holds both resets asserted and every other
-functional input at 0, and shifts a pattern through every chain. It passed
-17 of 17 chains on the layout of commit c27f970 and has not been run on L2;
-the tile's 2 chains pass on the current layout.
+functional input at 0, and shifts a pattern through every chain. Its results on
+the closing layout are in the closing run record.
 
 Power and latency
 -----------------
 
-Standard-cell power at TT and 25 C on the routed netlists of run L2, from
-the run record *Power ratios on the routed netlists*:
+Standard-cell power at TT and 25 C on the routed netlists of run L2 (commit
+d3dcde6), from the run record *Power ratios on the routed netlists*. These
+figures are of the earlier layout:
 
 .. list-table::
    :header-rows: 1
@@ -381,30 +385,13 @@ from the Liberty of a stand-in macro and will change with the real one.
 The latency from an ADC word to the first equalizer word that holds its
 samples is 16 or 17 core_clk cycles without stalls (limit 22), in the
 testbench's full-load run on the RTL that ``make power-ratios`` made on
-commit 25a1d79. The latency run record of 2026-12-24 gives the measurement
-in full.
+commit 25a1d79. The run record *Latency from the ADC port to the equalizer*
+gives the measurement in full (16 to 17 cycles at three steps, commit
+643451e).
 
 Open items
 ----------
 
-The block is not signed off. These misses stand in the pending list of the
-sign-off configuration:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State on run L2
-   * - Static drop, top
-     - own check 1.742% on VSS against 1.7%; sign-off 6.57% VDD and 4.38%
-       VSS with its bank power (DR26)
-   * - Top utilization
-     - planned at 50% against the specification's 62%, since at 62%
-       detailed routing did not converge
-   * - Equivalence of the top's final netlist
-     - no answer from the equivalence checker within its time limit;
-       sign-off's own equivalence check passes
-   * - Top scan shift simulation
-     - passed on commit c27f970, not run on L2
-   * - Global routing overflow
-     - 35 tracks against the layer reserves; detailed routing is clean
+The block is not signed off. Every miss stands with its figure in
+``signoff/pending``, which is revised as the closing run is recorded, and
+the README gives the state of each target.
