@@ -204,7 +204,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 top-stitch: $(TOP_DIR)/stitch.odb
 
 $(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(CORE_SCAN_CHAINS) test-control-slew)
+	$(call stamp,$(CORE_SCAN_CHAINS) test-control-slew-20-held-x6)
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
 	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1" TEST_CONTROL_SLEW=1)

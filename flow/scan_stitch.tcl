@@ -565,7 +565,8 @@ if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/planned_latency.tcl]} {
 # Buffer scan_en and the new scan nets
 # Where TEST_CONTROL_SLEW is 1, the test controls' case analysis is lifted for this repair: held
 # constant, their nets carry no slew in the timer and repair passes them by, while sign-off measured
-# 0.386 ns at the top's clock gates' test enables against a limit of 0.32 ns.
+# 0.386 ns at the top's clock gates' test enables against a limit of 0.32 ns. The repair then keeps
+# a slew margin of 20% for the routing that follows.
 set test_controls {}
 if {[info exists ::env(TEST_CONTROL_SLEW)] && $::env(TEST_CONTROL_SLEW)} {
     set test_controls [get_ports -quiet {scan_en test_mode}]
@@ -574,9 +575,49 @@ if {[llength $test_controls]} {
     unset_case_analysis $test_controls
 }
 estimate_parasitics -placement
-repair_design
+if {[llength $test_controls]} {
+    repair_design -slew_margin 20
+} else {
+    repair_design
+}
 if {[llength $test_controls]} {
     set_case_analysis [expr {[info exists ::mode] && $::mode eq "shift"}] $test_controls
+
+    # Hold the test controls' buffer trees as they are, their small buffers made BUFx6f
+    # Under the case analysis later repairs see no timing on these nets, and setup repair took
+    # buffers out of them as spare area: sign-off then read 0.349 ns at the clock gates' enables.
+    # Held, a BUFx2 that drove nine test enables and two large buffers still read 0.334 ns after
+    # routing, so the trees' buffers below x6 are sized up once here.
+    set block [ord::get_db_block]
+    set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    set held 0
+    set sized 0
+    set front [lmap port $test_controls {[$block findBTerm [get_full_name $port]] getNet}]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            if {[regexp {^BUFx[1-5]} [[$inst getMaster] getName]]} {
+                $inst swapMaster $strong_buffer
+                incr sized
+            }
+            $inst setDoNotTouch 1
+            incr held
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            }
+        }
+    }
+    puts "scan stitch: $held buffers of the test controls held, $sized of them sized up"
 }
 detailed_placement
 
