@@ -220,8 +220,11 @@ run is in the README and in ``runs/``.
        bank's Liberty gives, so each bank counts 8.7 mW and the bank band
        about 26 W/mm2. The drop estimate of DR12 took 1.5 mW per bank in
        all, so the limit as written does not state that assumption.
-     - None in the design; listed as a miss and as a possible misstatement
-       of the limits.
+     - The locked limits no longer add the 1.5 mW, so each bank counts at
+       its Liberty power of 7.2 mW, still above the specification's 1.5 mW
+       per macro. With the grid fixed (DR32, DR33) only the banks' own pin
+       nodes stand over the share; the row in the pending list starts with
+       'tool:' and the own check at 1.5 mW per bank stands in.
      - Sign-off ir check of the top
    * - DR27
      - moderate
@@ -274,5 +277,44 @@ run is in the README and in ``runs/``.
        9 (one feeder lane valid stuck at 1) changes no port value and is
        caught only by a check inside the design, which sign-off does not
        allow in the bench.
-     - None yet; listed.
-     - Sign-off mutants check of the top (runs/2026-12-23-coverage.rst)
+     - The core reset run sets its reference to the STEP that it writes
+       during reset. An own test of the specification's rule that invalid
+       lanes hold their data registers checks every lane at the top and in
+       the tile, and fails with 55 misses on lane 29 under mutant 9's
+       change. Sign-off still lists the mutant as a survivor, since it counts
+       only its own bench.
+     - make operand-hold in CI (runs/2026-12-24-operand-hold.rst); test
+       core_reset
+   * - DR32
+     - serious
+     - The drop solver joins each supply pin shape of a macro at one node at
+       its centre, so each tile's current entered the top's grid at the
+       middle of its 305 um M6 pins, and sign-off read 6.57% at u_tile0's pin.
+     - The tile's abstract cuts its supply pins into pieces one strap pitch
+       long; the tile's database keeps whole pins.
+     - Top sign-off ir check (runs/2026-12-24-top-drop.rst)
+   * - DR33
+     - serious
+     - The VSS bump columns stood 32 um short of the east edge, beside the
+       banks, so the east band's VSS current ran along M8 to them.
+     - VSS pads stand in the VDD pads' columns, offset by half a pitch in
+       y only, which the integration notes give.
+     - Top sign-off ir check, make ir-drop-workload
+       (runs/2026-12-24-top-drop.rst)
+   * - DR34
+     - moderate
+     - The tile's timing view carries the arc from its scan inputs without
+       the scan enable's condition, so functional timing read -13.1 ps from
+       scan_in[0] into u_tile0 across the die.
+     - The functional constraints drop the setup of these paths, with a
+       structural proof from both final netlists and a static crossing
+       entry; hold stays, and flat timing drops the same paths.
+     - make scan-input-proof in CI, make flat-timing
+   * - DR35
+     - moderate
+     - The test controls are held constant by case analysis, so repair saw
+       no slew on their trees and setup repair removed their buffers as
+       spare area; sign-off read 0.386 ns at clock gates' test enables.
+     - The top's stitch stage repairs the trees with the case analysis
+       lifted, sizes their buffers to BUFx6f and holds them.
+     - Top sign-off electrical check (runs/2026-12-24-closing.rst)

@@ -11,7 +11,7 @@ its south. The ports and registers are specified in the PASTORALE-TRS
 interface document, and the function, floorplan and clocking in the
 PASTORALE-TRS resampler specification.
 
-Figures are from the closing layout, built from commit bd424d5, and are read
+Figures are from the closing layout, built from commit 0a530d4, and are read
 from its final DEF, the hand-off abstracts and the runs named in each
 section. Figures of an earlier layout say so. The hand-off views are
 committed in ``handoff/``: for each level a LEF abstract, Liberty views at
@@ -164,14 +164,12 @@ interface and of the equalizer that talk to the block to that arrival:
      - 650
 
 These are the figures of ``make flat-timing`` (``scripts/flat_timing.tcl``)
-at the slow corner in functional mode on the closing layout (commit
-bd424d5), from its log of 18:17 UTC on 2026-12-24. No register is off the
-target. Arrivals are midway between the early and late values. The make run
-stopped after that corner failed its setup check (see Port budgets and
-timing views), so the fast corner and scan shift were not rerun on this
-layout. ahb_hclk reached its registers after 69 to 88 ps at the slow corner
-in the clock-tree stage of run L2 (commit d3dcde6) and has not been read
-on the closing layout.
+at the slow corner in functional mode in the closing run
+(``runs/2026-12-24-closing.rst``), which also gives the fast corner and
+scan shift. No register is off the target. Arrivals are midway between the
+early and late values. ahb_hclk reached its registers after 69 to 88 ps at
+the slow corner in the clock-tree stage of run L2 (commit d3dcde6) and has
+not been read on the closing layout.
 
 The banks are clocked about 80 ps early on purpose, so that their inputs
 need no hold buffers.
@@ -228,7 +226,7 @@ columns and offset by half a pitch in y only, and the array centred on the
 die, so that both rails have a column 12 um from the east and the west edge.
 On this die that gives 55 VDD and 66 VSS pads over the M9 straps
 (``scripts/ir_drop.tcl``, feed points in ``signoff/resampler_feed.toml``,
-regenerated in commit bd424d5). If your bumps stand otherwise, the drop
+regenerated in commit 0a530d4). If your bumps stand otherwise, the drop
 figures no longer hold.
 
 The tile abstract's M6 supply pins are cut into pieces one strap pitch
@@ -305,15 +303,9 @@ scan_in ports into the tiles' scan inputs (``constraints/resampler.sdc``).
 Those inputs reach only the scan inputs of scan flops whose enable is the
 held-low scan_en, which ``make scan-input-proof`` shows on both final
 netlists. Their hold stays timed, and scan shift times them at its own
-period. Flat timing names the tiles' pins that the exception uses, which a
-flat netlist does not have, so it still reads these paths: on the closing
-layout it reads -121.2 ps of setup at the slow corner in functional mode,
-from scan_in[3] to a scan input in u_tile1, and +20.8 ps on the paths out of
-the tiles, with +26.8 ps of hold (log of 18:17 UTC, commit bd424d5). The
-routed top of commit 4deaaa1, the same layout, ends with +20.6 ps of setup
-and +30.7 ps of hold at the slow corner and +1.6 ps of hold at the fast one
-(``make check-route``). The sign-off command's timing figures of the closing
-layout are in the closing run record.
+period. Flat timing, where the tiles' pins are hierarchical, drops the same paths
+through them. The sign-off command's timing figures and the flat timing of
+the closing layout are in the closing run record.
 
 Scan
 ----

@@ -19,51 +19,75 @@ its final DEF.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation and no unrouted net. The tile passes the sign-off
-command in full (SIGNOFF PASS resampler_tile, 26 passed). The top's full
-sign-off run ends with SIGNOFF OPEN, 28 passed, open: ir
-(`runs/2026-12-24-top-signoff.rst`, run on L2): its timing, electrical, DRC,
-LVS, grid, equivalence and every other check pass, and its static drop
-misses the top's share. Every miss stands in `signoff/pending`. The RTL is
-frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`). How the top's
-timing, supply grid and hold were closed is in
-`runs/2026-12-24-top-timing.rst`, and the project's own checks in
-`runs/2026-12-24-own-checks.rst`.
+with no router violation and no unrouted net. The closing run is `make
+signoff SIGNOFF_RECORD=--record` from a clean checkout of commit @COMMIT@ with an
+empty build folder (`runs/2026-12-24-closing.rst`). In it the tile passes the
+sign-off command in full (@TILE_VERDICT@), and the top ends with
+@TOP_VERDICT@: every check passes but the static drop, whose only nodes over
+the top's share are the banks' own pins, each bank counted at its Liberty
+power of 7.2 mW where the specification's drop estimate takes 1.5 mW (a
+'tool:' row in `signoff/pending`, with the project's own check at 1.5 mW
+standing in and passing). Every miss stands in `signoff/pending`. The RTL is
+frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`).
 
-Figures are from the layout of commit d3dcde6 (run L2), built by make at 8
-threads from an empty build folder, unless a row says otherwise. Later
-commits change only the checks and the records, and one trial of denser M5
-straps (run M5) that was put back.
+Figures are from the closing run unless a row says otherwise. Which tool
+runs each step is in `tools/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL |
-| Latency, ADC word to equalizer | at most 22 cycles | 17 | testbench workload, RTL |
-| Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
-| Four-state run after reset | no unknown control output | pass | `scripts/four_state.sh` |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +16.9 ps, hold +8.9 ps | tile sign-off, `runs/2026-12-24-top-signoff.rst` |
-| Top sign-off | SIGNOFF PASS | **OPEN, 28 passed, open: ir**; setup +15.6 ps, hold +0.9 ps over every mode and corner | top sign-off, `runs/2026-12-24-top-signoff.rst` |
-| Top routed setup and hold | no negative slack | slow corner +1.0 ps and +21.1 ps, fast corner hold +1.6 ps, on the final database | `make check-route` |
-| Placed setup slack, slow corner | at least -37 ps | top +30.2 ps after the scan stitch, tile +28.6 ps | stitch and place stages |
-| Router violations, unrouted nets | none | 0 and 0 at both levels | route stages |
-| Top utilization at floorplan | 62% | **49.9% (open: planned at 50%)** | floorplan stage |
+| Latency, ADC word to equalizer | at most 22 cycles | 16 to 17 at steps 1.0, 7/6 and 4/3 | testbench, `runs/2026-12-24-latency.rst` |
+| Testbench, 12 runs | all pass | 12 of 12 in Verilator | `make operand-hold`, `make scan-input-proof`, `make handoff`, `make handoff-check` | the operand hold test, the structural proof behind the functional exception on the tiles' scan inputs, and the hand-off views and their checks |
+| `bash tb/run.sh` |
+| Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
+| Four-state run after reset | no unknown control output | pass | `make four-state` |
+| Tile sign-off | SIGNOFF PASS | @TILE_ROW@ | closing run |
+| Top sign-off | SIGNOFF PASS | @TOP_ROW@ | closing run |
+| Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
+| Top utilization at floorplan | 62% | **51.0% (open)**; at 62% every signal net routed with the channel mouths cut, setup -22.6 ps (`runs/2026-12-24-utilization.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 53.3 ps, insertion 435.2 ps, no flop off the 386.9 ps target, banks 98.6 ps early (slow corner) | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +8.2 ps, hold +21.1 ps; fast corner hold +2.8 ps; no unconstrained endpoint | `make flat-timing` |
-| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | **own check at the workload's activity: tile 0.711% VDD and 0.669% VSS, top 1.444% and 1.742% (open on VSS), both levels 2.154% and 2.411%**; at the timer's default activity top 1.726% and 2.358%, tile 2.30% and 1.79%, both levels 4.03% and 4.15%; **sign-off 6.57% VDD at a tile supply pin, 4.38% VSS at a bank (open)** | `make ir-drop-workload`, `make ir-drop`, top sign-off |
-| Idle and partial-load power | 14% and 82% | idle 0.92%, partial 78.2% on the routed netlists | `make power-ratios` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 12.14% SLVT on the routed databases | `make layout-shares` |
-| Equivalence of the final netlists | proof | tile proven; **top no answer (open, last tried on commit c27f970)** | `make equivalence-tile`, `make equivalence-top` |
-| Scan shift through every chain | pass | tile 2 of 2; top 17 of 17 on the layout of commit c27f970, **not run on L2** | `make tile-scan-shift`, `make top-scan-shift` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | @CLOCK_ROW@ | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | @FLAT_ROW@ | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | @IR_ROW@ | `make ir-drop-workload`, `make ir-drop`, top sign-off |
+| Idle and partial-load power | 14% and 82% | @POWER_ROW@ | `make power-ratios`, `runs/2026-12-24-power.rst` |
+| Gated flops, SLVT share | at least 95%, at most 32% | @SHARES_ROW@ | `make layout-shares` |
+| Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
+| Scan shift through every chain | pass | @SCAN_ROW@ | `make tile-scan-shift`, `make top-scan-shift` |
+| Global routing | no overflow | 0 at both levels | route stages, `runs/2026-12-24-route-overflow.rst` |
 
-What is open: the static drop, against a limit that, as written, adds the
-stated bank power to the bank's own (DR26), and the top's own share of it on
-VSS, which denser M5 straps cure in the own check (run M5) but whose layout
-missed sign-off hold by 0.35 ps; the top's utilization against the plan
-(planned at 50%, a trial at 62% did not route); the top's equivalence proof,
-which the checker does not decide; the top's scan shift simulation on the
-current layout; and the overflow that global routing leaves against its
-layer reserves.
+What is open: the top's static drop in sign-off, with the banks at their
+Liberty power (a 'tool:' row); the tile's own drop at the timer's default
+activity, where it passes at the workload's; and the top's utilization,
+planned at 51% against 62%, after three attempts at 62%. How the drop was
+brought down is in `runs/2026-12-24-top-drop.rst`, the cell growth in
+`runs/2026-12-24-cell-growth.rst`, and the integration notes for the engineer
+who places the block are in `doc/integration.rst`.
+
+## Hand-off
+
+`make handoff` builds the views for chip integration from the routed
+databases of both levels, and `make handoff-check` checks the top's: its
+Liberty against the routed top's own timing at the ports, and its LEF and
+Liberty read into a parent. The LEF abstracts, the slow, typical and fast
+Liberty views (functional mode) and each level's constraints of both modes
+are committed in `handoff/`, and sign-off holds them equal to a fresh build;
+`make handoff-update` copies a new build there. The GDS, final netlists and
+parasitics stay build products, listed with their SHA-256, commit and
+generating step in `build/handoff/manifest.tsv`. The top GDS holds the tile
+layouts and empty bank cells, since the kit ships no layout for
+fakeregfile_32x46. The release record is `runs/2026-12-24-release-1.0.rst`.
+
+## Planned size
+
+| Level | Estimate | Synthesis | Placed | Routed |
+|---|---|---|---|---|
+| Tile, each | 35,000 | 28,571 | 31,701 | 32,898 |
+| Top | 30,000 | 61,084 | @TOP_PLACED@ | @TOP_ROUTED@ |
+
+Counts are cells without macros, fill and taps, at LANES_PER_TILE 5, from
+the stage logs of the closing run; the estimates are the requirements'.
+Where the top's cells go is in `doc/plan.rst`, section Sizes (`make
+cell-groups`).
 
 ## Using the repository
 
@@ -73,18 +97,19 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state run, the sign-off function checks (lock, design, bench, mutants) at both levels, both levels through detailed routing and GDS, the tile's scan shift simulation, the route and floorplan checks, the early sign-off checks and the tile's equivalence proof |
+| `make ci` | the test command: model tests, the four-state run, the operand hold test, the sign-off function checks (lock, design, bench, mutants) at both levels, both levels through detailed routing and GDS, the tile's scan shift simulation, the scan input proof, the route and floorplan checks, the early sign-off checks and the equivalence proofs of both levels |
 | `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
 | `make place`, `make top-final`, `make tile-final` | the flow up to placement, or to the GDS of a level |
 | `make flat-timing`, `make ir-drop`, `make ir-drop-workload`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases (`make ir-drop-workload` needs the activity that `make power-ratios` writes) |
+| `make operand-hold`, `make scan-input-proof`, `make handoff`, `make handoff-check` | the operand hold test, the structural proof behind the functional exception on the tiles' scan inputs, and the hand-off views and their checks |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
 | `python3 tests/test_model.py` | the reference model's tests |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 
 Build products go to `build/`. The top's global routing goes on with
 overflow (`ROUTE_OVERFLOW=1`, the default while the floorplan is open) and
-gives detailed routing a time limit; on the committed floorplan it ends
-with next to none and the detailed route is clean. The specification is
+gives detailed routing a time limit; on the committed floorplan both
+levels end global routing with no overflow and the detailed route is clean. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review findings are in `doc/design_review.rst`. Runs are recorded in
 `runs/`.
