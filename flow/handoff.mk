@@ -121,7 +121,8 @@ handoff-timing-check: $(TOP_DIR)/route.odb $(TOP_DIR)/final.spef $(HANDOFF_CHECK
 	$(HANDOFF_PARENT_ENV) $(PNR_RUN) scripts/handoff_port_timing.tcl \
 	> $(HANDOFF_CHECK_DIR)/ports_view.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/ports_view.log; exit 1; }
 	@grep "^port timing" $(HANDOFF_CHECK_DIR)/ports_view.log
-	python3 scripts/check_handoff_timing.py --layout $(HANDOFF_CHECK_DIR)/ports_layout.tsv --view $(HANDOFF_CHECK_DIR)/ports_view.tsv
+	python3 scripts/check_handoff_timing.py --layout $(HANDOFF_CHECK_DIR)/ports_layout.tsv --view $(HANDOFF_CHECK_DIR)/ports_view.tsv \
+		--dropped-setup 'scan_in[[]*'
 
 # The abstract and every timing view read into a parent
 handoff-views-check: $(HANDOFF_CHECK_LEF) $(HANDOFF_CHECK_LIBS)

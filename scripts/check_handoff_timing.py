@@ -2,6 +2,7 @@
 # Hand-off timing view check
 
 import argparse
+import fnmatch
 import csv
 import sys
 
@@ -32,6 +33,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="port timing of the routed top")
     parser.add_argument("--view", required=True, help="port timing of the timing view in a parent")
+    parser.add_argument("--dropped-setup", nargs="*", default=[],
+                        help="input ports whose setup the functional constraints drop, which the view may keep")
     args = parser.parse_args()
 
     layout = read_table(args.layout)
@@ -45,6 +48,7 @@ def main():
     names = {"input": ("setup", "hold"), "output": ("clock-to-output max", "clock-to-output min")}
     worst = {}
     compared = 0
+    dropped = 0
     for port in sorted(set(layout) & set(view)):
         ours, theirs = layout[port], view[port]
         if ours["clock"] != theirs["clock"] or ours["direction"] != theirs["direction"]:
@@ -54,6 +58,10 @@ def main():
         for column, name in zip(("late_ps", "early_ps"), names[ours["direction"]]):
             expected, got = figure(ours[column]), figure(theirs[column])
             if expected is None and got is None:
+                continue
+            if expected is None and got is not None and name == "setup" \
+                    and any(fnmatch.fnmatchcase(port, pattern) for pattern in args.dropped_setup):
+                dropped += 1
                 continue
             if expected is None or got is None:
                 misses.append(f"{port} {name}: {ours[column]} in the layout, {theirs[column]} in the view")
@@ -77,6 +85,7 @@ def main():
     for name, (difference, port) in sorted(worst.items()):
         print(f"handoff timing: largest difference in {name}: {difference:+.2f} ps at {port}")
     print(f"handoff timing: {compared} figures compared, tolerance {TOLERANCE_PS} ps")
+    print(f"handoff timing: {dropped} setup figures of ports whose setup the constraints drop kept by the view alone")
 
     if not compared:
         misses.append("no figure to compare")
