@@ -96,12 +96,20 @@ Figures
 Run R6 was a working build on the way to the closing layout; its DRC found
 V7 spacing faults where the denser M5 straps' via stacks met the tiles' M7
 straps, so the closing layout keeps the M5 straps at 5.4 um. The closing
-run's figures are in the closing run record.
+run (commit 0a530d4) reads 3.28% on VDD and 2.27% on VSS, both at
+g_bank[37]'s pin node, 1.2 mV at the tiles' pins, and 1.60% and 1.83% at its
+worst standard cells: 38 cells between the bank columns at x 399 um, y 81.5
+um stand over 1.7% on VSS, in the banks' current.
 
-On the layout of run R6, only the banks' own pin nodes stand above 1.7%: the
+On the layout of run R6, only the banks' own pin nodes stood above 1.7%: the
 worst standard cell reads 1.37% on VDD and 1.33% on VSS, with each bank drawing
 its Liberty power of 7.2 mW. The specification's drop estimate takes 1.5 mW
-for each SRAM macro, and the own check at that power passes with room.
+for each SRAM macro. The own check at that power passed on R6 (0.903% on
+VSS), whose M5 straps stood every 2.7 um for each net, but misses in the
+closing run (1.876% on VSS at the rotator's cells, x 378 um), whose M5 straps
+stand 5.4 um apart again because the denser straps' via stacks met the
+tiles' M7 straps. Straps every 2.7 um placed clear of the tiles' M7 straps
+are the next step.
 
 What was not checked
 --------------------

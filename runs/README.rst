@@ -269,3 +269,43 @@ columns stay empty until a level is routed.
      - 0
      - 100,389 after the hold round
      - 49.9% at floorplan
+   * - Tile outline planned for the top at 53% (76 rows)
+     - resampler
+     - global routing
+     - -180 to -200 at global route (rotator stages)
+     -
+     - not run
+     - 0
+     - not run
+     - not read
+     - 53.1% at floorplan
+   * - Top at 62%, channel mouths cut (U62-2)
+     - resampler
+     - detailed routing
+     - -22.6 after the hold round
+     -
+     - +1.8 fast
+     - 0
+     - 0 signal, 1,580 on the supply grid
+     - 93,195 after the hold round
+     - 62.0% at floorplan
+   * - Closing run (commit 0a530d4), tile
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +22.2 routed; sign-off +25.3
+     - 0
+     - sign-off +5.0
+     - 0
+     - 0
+     - 32,898 routed
+     - 68.0% at floorplan
+   * - Closing run (commit 0a530d4), top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +30.5 routed, final; sign-off +43.5
+     - 0
+     - +21.6 slow, +1.7 fast; sign-off +9.9
+     - 0
+     - 0
+     - 94,631 after the hold round
+     - 51.0% at floorplan

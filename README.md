@@ -20,14 +20,15 @@ its final DEF.
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation and no unrouted net. The closing run is `make
-signoff SIGNOFF_RECORD=--record` from a clean checkout of commit @COMMIT@ with an
+signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 0a530d4 with an
 empty build folder (`runs/2026-12-24-closing.rst`). In it the tile passes the
-sign-off command in full (@TILE_VERDICT@), and the top ends with
-@TOP_VERDICT@: every check passes but the static drop, whose only nodes over
-the top's share are the banks' own pins, each bank counted at its Liberty
-power of 7.2 mW where the specification's drop estimate takes 1.5 mW (a
-'tool:' row in `signoff/pending`, with the project's own check at 1.5 mW
-standing in and passing). Every miss stands in `signoff/pending`. The RTL is
+sign-off command in full (SIGNOFF PASS resampler_tile, 28 passed), and the top ends with
+SIGNOFF OPEN, 29 passed, open: ir: every check passes but the static drop, which exceeds the top's
+share at the banks' own pins and at 38 cells between the bank columns (up to
+1.83% on VSS), each bank counted at its Liberty power of 7.2 mW where the
+specification's drop estimate takes 1.5 mW. The project's own check at
+1.5 mW per bank misses on VSS too (1.876%), with the M5 straps at 5.4 um
+for each net. Every miss stands in `signoff/pending`. The RTL is
 frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`).
 
 Figures are from the closing run unless a row says otherwise. Which tool
@@ -41,23 +42,24 @@ runs each step is in `tools/README.rst`.
 | `bash tb/run.sh` |
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
-| Tile sign-off | SIGNOFF PASS | @TILE_ROW@ | closing run |
-| Top sign-off | SIGNOFF PASS | @TOP_ROW@ | closing run |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run |
+| Top sign-off | SIGNOFF PASS | **OPEN, 29 passed, open: ir**; setup +43.5 ps, hold +9.9 ps over every mode and corner; DRC, LVS, electrical, rebuilt views and goals pass; 697.3 mW | closing run |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
 | Top utilization at floorplan | 62% | **51.0% (open)**; at 62% every signal net routed with the channel mouths cut, setup -22.6 ps (`runs/2026-12-24-utilization.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | @CLOCK_ROW@ | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | @FLAT_ROW@ | `make flat-timing` |
-| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | @IR_ROW@ | `make ir-drop-workload`, `make ir-drop`, top sign-off |
-| Idle and partial-load power | 14% and 82% | @POWER_ROW@ | `make power-ratios`, `runs/2026-12-24-power.rst` |
-| Gated flops, SLVT share | at least 95%, at most 32% | @SHARES_ROW@ | `make layout-shares` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 45.1 ps, insertion 458.0 ps, no flop off the 409.1 ps target, banks 85.0 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +22.2 ps, hold +26.8 ps; fast corner hold +4.8 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | **own check at the workload's activity: tile 0.679% VDD and 0.656% VSS, top 1.239% and 1.876% (open on VSS), both levels 1.917% and 2.531% (open on VSS)**; at the timer's default activity tile 2.138% and 1.642%, top 1.318% and 1.595%; **sign-off 3.28% VDD and 2.27% VSS at g_bank[37], banks at 7.2 mW (open)** | `make ir-drop-workload`, `make ir-drop`, top sign-off |
+| Idle and partial-load power | 14% and 82% | idle 0.99%, partial 78.40% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 17.44% SLVT on the routed databases | `make layout-shares` |
 | Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
-| Scan shift through every chain | pass | @SCAN_ROW@ | `make tile-scan-shift`, `make top-scan-shift` |
+| Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
 | Global routing | no overflow | 0 at both levels | route stages, `runs/2026-12-24-route-overflow.rst` |
 
-What is open: the top's static drop in sign-off, with the banks at their
-Liberty power (a 'tool:' row); the tile's own drop at the timer's default
-activity, where it passes at the workload's; and the top's utilization,
+What is open: the top's static drop, in sign-off (banks at their Liberty
+power) and in the own check at 1.5 mW per bank on VSS, which denser M5 straps
+placed clear of the tiles' M7 straps should mend; the tile's own drop at the
+timer's default activity, where it passes at the workload's; and the top's utilization,
 planned at 51% against 62%, after three attempts at 62%. How the drop was
 brought down is in `runs/2026-12-24-top-drop.rst`, the cell growth in
 `runs/2026-12-24-cell-growth.rst`, and the integration notes for the engineer
@@ -82,7 +84,7 @@ fakeregfile_32x46. The release record is `runs/2026-12-24-release-1.0.rst`.
 | Level | Estimate | Synthesis | Placed | Routed |
 |---|---|---|---|---|
 | Tile, each | 35,000 | 28,571 | 31,701 | 32,898 |
-| Top | 30,000 | 61,084 | @TOP_PLACED@ | @TOP_ROUTED@ |
+| Top | 30,000 | 61,084 | 83,071 | 94,631 |
 
 Counts are cells without macros, fill and taps, at LANES_PER_TILE 5, from
 the stage logs of the closing run; the estimates are the requirements'.
