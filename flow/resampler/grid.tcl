@@ -35,22 +35,29 @@ foreach inst [$block getInsts] {
     }
 }
 set core_right [expr {[[$block getCoreArea] xMax] / $units}]
-set strip_offset [expr {1.65 + 2.7 * ceil(($bank_east + 2.0 - $core_left - 1.65) / 2.7)}]
+# The core's M5 straps keep each net every 2.7 um, VDD and VSS 1.35 um apart. Their centres stand at
+# 0.947 um past a multiple of 1.35 um from the die's edge, so that each lies 0.675 um from the centre
+# of the nearest M7 strap over a tile (which stand every 2.7 um, centred 0.272 um past a multiple of
+# 2.7 um) and their via stacks to M8 keep clear of the tiles' M7 to M8 cuts at the tiles' top and
+# bottom edges. At 0.3 um past the core's edge the stacks fell on those straps, and sign-off's DRC
+# found 36 faults of V7 spacing (45 nm) at x = 54.0 and 59.4 um and in the clock channel.
+set m5_offset [expr {fmod(0.947 - $core_left + 13.5, 1.35)}]
+set strip_offset [expr {$m5_offset + 1.35 + 2.7 * ceil(($bank_east + 2.0 - $core_left - $m5_offset - 1.35) / 2.7)}]
 set strip_straps [expr {int(($core_right - 0.5 - $core_left - $strip_offset) / 2.7) + 1}]
 
 # Build M1 and M2 rails under the cells and the M8 and M9 mesh
 # M8 straps cover every tile M6 pin, whose nets alternate 2.7 um apart. At that pitch 1.7 um is the
 # widest strap that keeps the 1 um spacing of wide metal, on M8 and on M9 alike, both of which allow
 # at most 2 um of width.
-# The rails run parallel to M8, so thin M5 straps carry them up to the mesh, at 2.7 um in the bands.
-# The strip east of the banks is fed from one side only, so its M5 straps are doubled again.
-# With each net every 2.7 um, some straps' via stacks to M8 fell on the tiles' M7 straps in the
-# channels, and sign-off's DRC found 36 faults of V7 spacing there.
+# The rails run parallel to M8, so thin M5 straps carry them up to the mesh, each net every 2.7 um.
+# At 5.4 um the rail segments between straps held 0.75 of the top's 1.74% drop on VSS at the
+# workload's activity. The strip east of the banks is fed from one side only, so its M5 straps are
+# doubled again, between the others.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch [expr {$mesh_pitch / 2}] -offset 0.3
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch [expr {$mesh_pitch / 2}] -offset $strip_offset -number_of_straps $strip_straps
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch [expr {$mesh_pitch / 4}] -offset $m5_offset
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch [expr {$mesh_pitch / 4}] -offset [expr {$strip_offset + 0.675}] -number_of_straps [expr {2 * $strip_straps}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {2.7 - $mesh_width}] -pitch [expr {$mesh_pitch / 2}] -offset $mesh_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {2.7 - $mesh_width}] -pitch [expr {$mesh_pitch / 2}] -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
