@@ -203,7 +203,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 # Scan chains by location, the core's sixteen after the tiles' chains and one for the fabric clock
 top-stitch: $(TOP_DIR)/stitch.odb
 
-$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/test_controls.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,$(CORE_SCAN_CHAINS) test-control-slew-20-held-x6)
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch

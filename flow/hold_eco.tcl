@@ -1,10 +1,12 @@
 # Hold repair on a routed level at the fast corner
+# Where make gives the session the slow corner too (SETUP_LIB_FILES), the repair keeps the setup
+# slack that it sees there.
 
 # Time the routed level at the fast corner on its extracted parasitics
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(LEVEL_DIR)/final.spef
+read_level_spef $::env(LEVEL_DIR)/final.spef
 
 # Time the hold of the ports named in PLAIN_HOLD_PORTS as scan shift does
 # The functional constraints drop the hold check of the asynchronous core reset, but in scan shift
@@ -91,16 +93,81 @@ if {$output_margin > 0} {
 set hold_slack [sta::worst_slack_cmd min]
 puts "hold eco: worst hold slack [sta::format_time $hold_slack 2] at the fast corner after extraction"
 
+# Find the held test-control buffers whose routed loads come near the slew limit
+# The stitch stage holds the buffer trees of scan_en and test_mode, so later repairs leave them as
+# they are, and the case analysis of both modes hides their slew from the timer. Routing took one
+# such net of a BUFx6f from a 114 um box over 252 um of wire round the rotator strip, and sign-off
+# read 0.393 ns at two clock gates' test enables against 0.32 ns. Where TEST_CONTROL_SLEW_MARGIN
+# (percent) is set, the case analysis is lifted here, and each held buffer that drives a load pin
+# of the trees over that margin under the library's limit is made BUFx12f. The slow corner counts
+# where make loads it.
+set slew_drivers {}
+if {[info exists ::env(TEST_CONTROL_SLEW_MARGIN)] && $::env(TEST_CONTROL_SLEW_MARGIN) ne ""} {
+    set block [ord::get_db_block]
+    set controls [get_ports {scan_en test_mode}]
+    source $::env(FLOW_DIR)/test_controls.tcl
+    set ::test_control_loads {}
+    proc note_test_control_load {iterm} {
+        set inst [$iterm getInst]
+        lappend ::test_control_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$inst isDoNotTouch]}
+    }
+    walk_test_controls $controls note_test_control_load
+    set loads $::test_control_loads
+    # The library's limit is 320 ps.
+    set limit [expr {320.0 * (1.0 - $::env(TEST_CONTROL_SLEW_MARGIN) / 100.0)}]
+    unset_case_analysis $controls
+    set over {}
+    foreach pin_name [lsort -unique $loads] {
+        set slew [get_property [get_pins [string map {\[ \\[ \] \\]} $pin_name]] slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            lappend over $pin_name
+        }
+    }
+    set_case_analysis [expr {[info exists ::mode] && $::mode eq "shift"}] $controls
+    set largest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    foreach pin_name $over {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]] -filter "direction == output"]
+        if {![llength $driver]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst ne "NULL" && [$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]] \
+            && [[$inst getMaster] getName] ne [$largest getName] && $inst ni $slew_drivers} {
+            lappend slew_drivers $inst
+        }
+    }
+    puts "hold eco: [llength $over] test-control pins over [format %.0f $limit] ps, [llength $slew_drivers] held buffers to make BUFx12f"
+}
+
 # Repair hold where routing took more than the tree stage's margin, and route the changes
 # The fill goes first, so that new buffers find room. Global routing then follows only the nets
 # that the repair touched, and the detailed router goes on from the standing wires. A level that
-# meets hold is left as it is, so that its database and views stay the same. The margin is kept
-# small: at 5 ps the top took 6,386 buffers on 825 endpoints, where 6 ps were missing at worst.
-if {$hold_slack < 0.0} {
+# meets hold, with no test-control buffer to size, is left as it is, so that its database and views
+# stay the same. The margin is kept small: at 5 ps the top took 6,386 buffers on 825 endpoints,
+# where 6 ps were missing at worst.
+if {$hold_slack < 0.0 || [llength $slew_drivers]} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin 2
+    foreach inst $slew_drivers {
+        puts "hold eco: [$inst getName] [[$inst getMaster] getName] made BUFx12f"
+        $inst setDoNotTouch 0
+        $inst swapMaster $largest
+        $inst setDoNotTouch 1
+    }
+    if {$hold_slack < 0.0} {
+        repair_timing -hold -hold_margin 2
+    }
     detailed_placement
+    # The sized buffers' nets are routed again from their new pins
+    foreach inst $slew_drivers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     global_route -end_incremental
     source $::env(FLOW_DIR)/route_finish.tcl
 } else {

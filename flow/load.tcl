@@ -11,8 +11,32 @@ if {$::env(START_DB) ne ""} {
 }
 
 # Read the corner's Liberty, macro views last
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# With SETUP_LIB_FILES and SETUP_MACRO_LIBS, a session holds two corners: "hold" with LIB_FILES and
+# MACRO_LIBS, and "setup" with the others, so that a hold repair sees the setup slack that its
+# buffers take. Parasitics then go to both corners (read_level_spef).
+set ::setup_corner [expr {[info exists ::env(SETUP_LIB_FILES)] && $::env(SETUP_LIB_FILES) ne ""}]
+if {$::setup_corner} {
+    define_corners hold setup
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty -corner hold $lib
+    }
+    foreach lib [concat $::env(SETUP_LIB_FILES) $::env(SETUP_MACRO_LIBS)] {
+        read_liberty -corner setup $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# Read a level's parasitics into every corner of the session
+proc read_level_spef {path} {
+    if {$::setup_corner} {
+        read_spef -corner hold $path
+        read_spef -corner setup $path
+    } else {
+        read_spef $path
+    }
 }
 
 # Link a netlist when starting from one

@@ -84,7 +84,7 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     estimate_parasitics -global_routing
 } else {
     write_spef $::env(LEVEL_DIR)/final.spef
-    read_spef $::env(LEVEL_DIR)/final.spef
+    read_level_spef $::env(LEVEL_DIR)/final.spef
 }
 report_clock_latency
 report_worst_slack -max

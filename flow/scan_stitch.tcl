@@ -588,36 +588,25 @@ if {[llength $test_controls]} {
     # buffers out of them as spare area: sign-off then read 0.349 ns at the clock gates' enables.
     # Held, a BUFx2 that drove nine test enables and two large buffers still read 0.334 ns after
     # routing, so the trees' buffers below x6 are sized up once here.
-    set block [ord::get_db_block]
-    set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    set held 0
-    set sized 0
-    set front [lmap port $test_controls {[$block findBTerm [get_full_name $port]] getNet}]
-    while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-                continue
-            }
-            if {[regexp {^BUFx[1-5]} [[$inst getMaster] getName]]} {
-                $inst swapMaster $strong_buffer
-                incr sized
-            }
-            $inst setDoNotTouch 1
-            incr held
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend front [$output getNet]
-                }
-            }
+    source $::env(FLOW_DIR)/test_controls.tcl
+    set ::strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    set ::held 0
+    set ::sized 0
+    proc hold_test_control {iterm} {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            return 0
         }
+        if {[regexp {^BUFx[1-5]} [[$inst getMaster] getName]]} {
+            $inst swapMaster $::strong_buffer
+            incr ::sized
+        }
+        $inst setDoNotTouch 1
+        incr ::held
+        return 1
     }
-    puts "scan stitch: $held buffers of the test controls held, $sized of them sized up"
+    walk_test_controls $test_controls hold_test_control
+    puts "scan stitch: $::held buffers of the test controls held, $::sized of them sized up"
 }
 detailed_placement
 

@@ -15,7 +15,7 @@ tile-final: $(TILE_BE_DIR)/final.gds
 tile-routed-views: $(TILE_VIEW_DIR)/resampler_tile_slow.lib $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TILE_VIEW_DIR)/resampler_tile_typical.lib
 
 # Scan chains by location
-$(TILE_BE_DIR)/stamps/stitch: $(TILE_BE_DIR)/place.odb flow/scan_stitch.tcl $(TILE_STAGE_INPUTS) FORCE
+$(TILE_BE_DIR)/stamps/stitch: $(TILE_BE_DIR)/place.odb flow/scan_stitch.tcl flow/test_controls.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,$(TILE_SCAN_CHAINS))
 
 $(TILE_BE_DIR)/stitch.odb: $(TILE_BE_DIR)/stamps/stitch
@@ -42,7 +42,7 @@ $(TILE_BE_DIR)/cts.odb: $(TILE_BE_DIR)/stamps/cts
 	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/resampler_tile/cts.tcl,cts,$(TILE_BE_DIR)/hold.odb,$(TILE_BE_ENV) CTS_STEP=setup)
 
 # Routing, with the extracted timing of the routed tile, then hold repair at the fast corner in a session of its own
-$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_STAGE_INPUTS) FORCE
+$(TILE_BE_DIR)/stamps/route: $(TILE_BE_DIR)/cts.odb flow/resampler_tile/route.tcl flow/global_route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl flow/test_controls.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TILE_BE_DIR)/route.odb: $(TILE_BE_DIR)/stamps/route

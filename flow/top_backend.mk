@@ -30,11 +30,18 @@ $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
 PORT_DELAY_CELL := HB4xp67_ASAP7_75t_L
 PORT_DELAY_PORTS := adc_xi* adc_xq* adc_yi* adc_yq* timing_correction* eq_data* eq_valid eq_overflow
 
+# The hold repairs run at the fast corner with the slow corner's setup in the same session, so that
+# they put their buffers where setup has room. Blind to it, the hold round of the layout with M5
+# straps every 2.7 um put 34 ps of buffers on the data pin of u_phase.threshold[286], shared by a
+# short path from step_part[286] and the long path from the ADC port corrections, and sign-off
+# read that path 12.1 ps short at the slow corner.
+TOP_HOLD_SETUP_ENV = SETUP_LIB_FILES="$(SLOW_LIBS)" SETUP_MACRO_LIBS="$(CURDIR)/$(TILE_DIR)/resampler_tile_slow.lib $(BANK_LIB)"
+
 $(TOP_DIR)/stamps/hold: $(TOP_DIR)/tree.odb $(TILE_VIEW_DIR)/resampler_tile_fast.lib flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,hold $(PORT_DELAY_CELL) $(PORT_DELAY_PORTS))
+	$(call stamp,hold $(PORT_DELAY_CELL) $(PORT_DELAY_PORTS) $(TOP_HOLD_SETUP_ENV))
 
 $(TOP_DIR)/hold.odb: $(TOP_DIR)/stamps/hold
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) CTS_STEP=hold PORT_DELAY_CELL=$(PORT_DELAY_CELL) PORT_DELAY_PORTS="$(PORT_DELAY_PORTS)")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) $(TOP_HOLD_SETUP_ENV) CTS_STEP=hold PORT_DELAY_CELL=$(PORT_DELAY_CELL) PORT_DELAY_PORTS="$(PORT_DELAY_PORTS)")
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/hold.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,setup)
@@ -72,17 +79,21 @@ PLAIN_HOLD_PORTS := core_rst_n
 OUTPUT_HOLD_MARGIN := 6
 OUTPUT_HOLD_PORTS := eq_data[*] eq_valid eq_overflow
 
+# The held test-control trees are checked for slew after routing, 10% under the library's limit,
+# since the flow's extraction read their worst pin 6% above sign-off's.
+TEST_CONTROL_SLEW_MARGIN := 10
+
 # The history registers keep 3 ps more hold, since sign-off read a port_sample to history_word path
 # 2.4 ps worse than this level's extraction.
 REGISTER_HOLD_MARGIN := 3
 REGISTER_HOLD_PATTERNS := u_history.history_word*
 
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP) $(PLAIN_HOLD_PORTS) $(OUTPUT_HOLD_MARGIN) $(OUTPUT_HOLD_PORTS) $(REGISTER_HOLD_MARGIN) $(REGISTER_HOLD_PATTERNS))
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/global_route.odb flow/resampler/route.tcl flow/route_finish.tcl flow/eco.tcl flow/hold_eco.tcl flow/test_controls.tcl $(TILE_VIEW_DIR)/resampler_tile_fast.lib $(TOP_STAGE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_OVERFLOW) $(ROUTE_TIME_LIMIT) $(TOP_HOLD_SETUP_ENV) $(TEST_CONTROL_SLEW_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SKIP) $(PLAIN_HOLD_PORTS) $(OUTPUT_HOLD_MARGIN) $(OUTPUT_HOLD_PORTS) $(REGISTER_HOLD_MARGIN) $(REGISTER_HOLD_PATTERNS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/route.tcl,route,$(TOP_DIR)/global_route.odb,$(TOP_ENV) $(if $(filter 1,$(ROUTE_OVERFLOW)),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)))
-	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)" PLAIN_HOLD_PORTS="$(PLAIN_HOLD_PORTS)" OUTPUT_HOLD_MARGIN=$(OUTPUT_HOLD_MARGIN) OUTPUT_HOLD_PORTS="$(OUTPUT_HOLD_PORTS)" REGISTER_HOLD_MARGIN=$(REGISTER_HOLD_MARGIN) REGISTER_HOLD_PATTERNS="$(REGISTER_HOLD_PATTERNS)")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/hold_eco.tcl,hold_eco,$(TOP_DIR)/route.odb,$(TOP_FAST_ENV) $(TOP_HOLD_SETUP_ENV) TEST_CONTROL_SLEW_MARGIN=$(TEST_CONTROL_SLEW_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SKIP="$(PORT_HOLD_SKIP)" PLAIN_HOLD_PORTS="$(PLAIN_HOLD_PORTS)" OUTPUT_HOLD_MARGIN=$(OUTPUT_HOLD_MARGIN) OUTPUT_HOLD_PORTS="$(OUTPUT_HOLD_PORTS)" REGISTER_HOLD_MARGIN=$(REGISTER_HOLD_MARGIN) REGISTER_HOLD_PATTERNS="$(REGISTER_HOLD_PATTERNS)")
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb ;
 

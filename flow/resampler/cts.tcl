@@ -139,7 +139,7 @@ switch $step {
         report_worst_slack -min
         report_tns -min
 
-        # Repair hold at the fast corner
+        # Repair hold at the fast corner, with the slow corner's setup in view where make loads it
         # The margin covers what routing takes from the placement estimate: with 5 ps, the ADC port
         # registers ended 6.3 ps short at the fast corner after extraction. The tile keeps its own
         # margin for flat timing across both levels. The delay cells stay barred: with them hold
