@@ -96,8 +96,15 @@ if {[info exists ::env(ACTIVITY_FILE)] && $::env(ACTIVITY_FILE) ne ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Count the banks at 1.5 mW each
-set bank_power 1.5e-3
+# Count the banks at 1.5 mW each, the specification's figure for an SRAM macro
+# IR_BANK_MW sets another figure, for a run that shows what the banks' own power does to the drop;
+# the check's verdict stands only at 1.5 mW.
+set bank_mw 1.5
+if {[info exists ::env(IR_BANK_MW)] && $::env(IR_BANK_MW) ne ""} {
+    set bank_mw $::env(IR_BANK_MW)
+    puts "note: banks counted at $bank_mw mW each, not the specification's 1.5 mW"
+}
+set bank_power [expr {$bank_mw * 1e-3}]
 set banks 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
@@ -138,8 +145,8 @@ set cell_power [expr {$cell_power - $macro_power}]
 set total_power [expr {$cell_power + $banks * $bank_power + $tiles * $tile_power}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
-puts [format "power: cells %.2f mW, banks %d x 1.5 mW, tiles %d, total %.2f mW, %.2f W/mm2 over the core" \
-    [expr {1e3 * $cell_power}] $banks $tiles [expr {1e3 * $total_power}] [expr {$total_power / $core_area * 1e6}]]
+puts [format "power: cells %.2f mW, banks %d x %s mW, tiles %d, total %.2f mW, %.2f W/mm2 over the core" \
+    [expr {1e3 * $cell_power}] $banks $bank_mw $tiles [expr {1e3 * $total_power}] [expr {$total_power / $core_area * 1e6}]]
 if {$cell_power <= 0.0} {
     fail "no cell power reported"
 }
@@ -342,6 +349,10 @@ if {$level eq "resampler"} {
 }
 
 # Give the verdict
+# A run with the banks at another power is a diagnosis, never the check's pass.
+if {$bank_mw != 1.5} {
+    fail "banks counted at $bank_mw mW, so this run is no verdict on the specification's budget"
+}
 if {[llength $failures]} {
     puts "ir drop $level: FAIL ([llength $failures] checks)"
     exit 1
