@@ -319,3 +319,32 @@ run is in the README and in ``runs/``.
      - The top's stitch stage repairs the trees with the case analysis
        lifted, sizes their buffers to BUFx6f and holds them.
      - Top sign-off electrical check (runs/2026-12-24-closing.rst)
+   * - DR36
+     - serious
+     - The core's M5 straps, every 2.7 um for each net as the own drop check
+       at the workload needs (1.876% on VSS at 5.4 um), stood 1.38 um past a
+       multiple of 1.35 um, so every other one met a tile's M7 strap, and
+       their via stacks to M8 broke V7 spacing at the tiles' edges (36 faults
+       in sign-off's DRC).
+     - The straps stand 0.947 um past a multiple of 1.35 um, 0.675 um from
+       the centre of each tile M7 strap.
+     - Top sign-off drc and ir checks, make ir-drop-workload
+       (runs/2026-12-24-top-drop.rst)
+   * - DR37
+     - serious
+     - The top's hold rounds ran at the fast corner alone, so they could not
+       see the setup that their buffers took: 34 ps of buffers on the data
+       pin of u_phase.threshold[286], shared by a short path and the long
+       path from the ADC port corrections, left sign-off's setup 12.1 ps short.
+     - The hold rounds load the slow corner too and keep the setup slack
+       they see there.
+     - Top sign-off slack check (runs/2026-12-24-top-drop.rst)
+   * - DR38
+     - moderate
+     - The held test-control trees are sized once, at placement; routing
+       took one net of a BUFx6f from a 114 um box over 252 um of wire, and
+       sign-off read 0.393 ns at two clock gates' test enables.
+     - After routing, the hold round lifts the case analysis, and a held
+       buffer whose loads come within 10% of the slew limit is made BUFx12f
+       and its nets routed again.
+     - Top sign-off electrical check

@@ -111,6 +111,39 @@ stand 5.4 um apart again because the denser straps' via stacks met the
 tiles' M7 straps. Straps every 2.7 um placed clear of the tiles' M7 straps
 are the next step.
 
+M5 straps every 2.7 um, clear of the tiles' M7 straps
+------------------------------------------------------
+
+The faults of run R6 stood where an M5 strap's via stack to M8 met the end of
+a tile's M7 strap in a channel: the M5 straps were centred 1.38 um past a
+multiple of 1.35 um from the die's west edge, and the tiles' M7 straps, every
+2.7 um, are centred 0.272 um past a multiple of 2.7 um, so every other M5
+strap sat on one (x = 54.0 and 59.4 um among them). The core's M5 straps now
+keep each net every 2.7 um, centred 0.947 um past a multiple of 1.35 um, 0.675
+um from the centre of the nearest tile M7 strap; the strip east of the banks
+keeps its doubled straps between them. Run M27 (this grid, on the hold round
+of the closing layout) passed sign-off's DRC, and its own check at the
+workload's activity and 1.5 mW per bank read 0.807% on VDD and 0.997% on VSS
+at the top, 1.485% and 1.653% for both levels, all within their shares.
+
+With the banks at 7.2 mW each (``IR_BANK_MW=7.2``, a diagnosis that the
+check never passes), the same own check on the same layout reads 3.423% on
+VDD and 3.274% on VSS, with its worst nodes at g_bank[2]'s and g_bank[37]'s
+pins, beside sign-off's 3.28% and 2.27% at g_bank[37]. So, with the grid as
+it now stands, the banks' power alone takes the top over its share: at the
+specification's 1.5 mW per macro the top reads under 1% on both nets.
+
+Run M27 missed setup in sign-off by 12.1 ps (u_adc_input.port_correction[11]
+to u_phase.threshold[286] at the slow corner): the hold rounds, at the fast
+corner alone, had put 34 ps of buffers on that register's data pin, which a
+short path from step_part[286] shares with the long one. The hold rounds of
+the top now run with the slow corner loaded as well, so that they keep the
+setup slack they see (run M28: setup +16.4 ps, hold +5.0 ps in sign-off). Run
+M28's sign-off then read 0.393 ns of slew at two clock gates' test enables
+on one held test-control net that routing had taken over 252 um of wire; the
+hold round now also makes a held test-control buffer BUFx12f where its loads
+come within 10% of the limit after routing (run M30).
+
 What was not checked
 --------------------
 

@@ -38,8 +38,7 @@ runs each step is in `tools/README.rst`.
 |---|---|---|---|
 | Throughput | 1000 input words per 1,000 cycles | 1000 | testbench workload, RTL |
 | Latency, ADC word to equalizer | at most 22 cycles | 16 to 17 at steps 1.0, 7/6 and 4/3 | testbench, `runs/2026-12-24-latency.rst` |
-| Testbench, 12 runs | all pass | 12 of 12 in Verilator | `make operand-hold`, `make scan-input-proof`, `make handoff`, `make handoff-check` | the operand hold test, the structural proof behind the functional exception on the tiles' scan inputs, and the hand-off views and their checks |
-| `bash tb/run.sh` |
+| Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run |
