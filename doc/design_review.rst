@@ -222,10 +222,11 @@ run is in the README and in ``runs/``.
        all, so the limit as written does not state that assumption.
      - The locked limits no longer add the 1.5 mW, so each bank counts at
        its Liberty power of 7.2 mW, still above the specification's 1.5 mW
-       per macro. With the grid mended (DR32, DR33) the banks' own pin
-       nodes and 38 cells between bank columns (up to 1.83%) stand over the
-       share, and the own check at 1.5 mW per bank misses on VSS (1.876%)
-       with the M5 straps at 5.4 um; listed.
+       per macro. With the grid mended (DR32, DR33, DR36) only the banks'
+       own pin nodes stand over the share in sign-off (3.28% and 2.27%; no
+       standard cell over 1.7%), and the own check at 1.5 mW per bank
+       passes (0.822% and 0.986%); listed as a 'tool:' row with the own
+       check standing in.
      - Sign-off ir check of the top
    * - DR27
      - moderate

@@ -11,7 +11,7 @@ its south. The ports and registers are specified in the PASTORALE-TRS
 interface document, and the function, floorplan and clocking in the
 PASTORALE-TRS resampler specification.
 
-Figures are from the closing layout, built from commit 0a530d4, and are read
+Figures are from the closing layout, built from commit c1442fb, and are read
 from its final DEF, the hand-off abstracts and the runs named in each
 section. Figures of an earlier layout say so. The hand-off views are
 committed in ``handoff/``: for each level a LEF abstract, Liberty views at
@@ -142,30 +142,30 @@ interface and of the equalizer that talk to the block to that arrival:
      - Slow corner
      - Limit
    * - Mean arrival at the registers of both levels (the target)
-     - 381.9
+     - 396.5
      -
    * - Top registers (15,689 pins)
-     - 361.3 to 408.3
+     - 375.4 to 425.7
      -
    * - Tile registers (27,600 pins)
-     - 364.6 to 395.1
+     - 370.7 to 410.4
      -
    * - Tile clock pins
-     - 172.0 to 181.9
+     - 177.9 to 196.6
      -
    * - Banks (80 clock pins), ahead of the target
-     - 71.8 earlier (298.8 to 321.1)
+     - 80.3 earlier (305.4 to 333.1)
      - about 80 planned
    * - Skew across both levels
-     - 47.0
+     - 55.0
      - 120
    * - Largest insertion
-     - 436.4
+     - 456.4
      - 650
 
 These are the figures of ``make flat-timing`` (``scripts/flat_timing.tcl``)
 at the slow corner in functional mode in the closing run
-(``runs/2026-12-24-closing.rst``), which also gives the fast corner and
+(``runs/2026-12-25-closing.rst``), which also gives the fast corner and
 scan shift. No register is off the target. Arrivals are midway between the
 early and late values. ahb_hclk reached its registers after 69 to 88 ps at
 the slow corner in the clock-tree stage of run L2 (commit d3dcde6) and has
@@ -240,9 +240,17 @@ With this pad pattern, a copy of the drop analysis in the open router, with
 the banks at their Liberty power, read 4.24% on VSS against 6.56% with the
 earlier pattern (commit 6d22fa6), and 1.1 mV at the tile pins with the pins
 cut into pieces against 43.5 mV (commit 6b089bb). These are trials, not
-sign-off figures. The drop figures of the closing layout, from the
-project's own check and from the sign-off command, are in the closing run
-record of 2026-12-24.
+sign-off figures.
+
+In the closing run, the project's own check at the workload's activity,
+with each bank at the specification's 1.5 mW, reads 0.822% on VDD and
+0.986% on VSS at the top, 0.679% and 0.656% in the tile, and 1.501% and
+1.642% for both levels. The sign-off command counts each bank at its
+Liberty power, 7.2 mW at the workload, and reads 3.28% on VDD and 2.27% on
+VSS at the banks' own pin nodes, and at most 1.40% at a standard cell. The
+top's M5 straps stand every 2.7 um for each net. A bank that draws more than
+1.5 mW therefore takes the top over its share at the banks' pins: budget
+the real SRAM's power here before you take the drop figures as given.
 
 Port budgets and timing views
 -----------------------------
@@ -343,9 +351,10 @@ the closing layout are in the closing run record.
 Power and latency
 -----------------
 
-Standard-cell power at TT and 25 C on the routed netlists of run L2 (commit
-d3dcde6), from the run record *Power ratios on the routed netlists*. These
-figures are of the earlier layout:
+Standard-cell power at TT and 25 C on the routed netlists of the closing
+run (commit c1442fb), from ``make power-ratios`` in that run; the run record
+*Power ratios on the routed netlists* describes the method, on an earlier
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -356,22 +365,22 @@ figures are of the earlier layout:
      - Ratio to full load
      - Limit
    * - Full, 40 lanes at 36 GBd
-     - 439.24 mW
-     - 297.17 mW
+     - 433.37 mW
+     - 297.25 mW
      -
      -
    * - Partial, 30 of 40 lanes at 27 GBd
-     - 343.53 mW
-     - 297.50 mW
-     - 78.21%
+     - 339.99 mW
+     - 297.56 mW
+     - 78.45%
      - 82%
    * - Idle, adc_valid low
-     - 4.05 mW
+     - 4.49 mW
      - 5.16 mW
-     - 0.92%
+     - 1.04%
      - 14%
 
-The sign-off command's own reading of the top is 765.5 mW. Bank figures come
+The sign-off command's own reading of the closing layout's top is 699.8 mW. Bank figures come
 from the Liberty of a stand-in macro and will change with the real one.
 
 The latency from an ADC word to the first equalizer word that holds its

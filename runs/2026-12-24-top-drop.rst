@@ -142,7 +142,13 @@ setup slack they see (run M28: setup +16.4 ps, hold +5.0 ps in sign-off). Run
 M28's sign-off then read 0.393 ns of slew at two clock gates' test enables
 on one held test-control net that routing had taken over 252 um of wire; the
 hold round now also makes a held test-control buffer BUFx12f where its loads
-come within 10% of the limit after routing (run M30).
+come within 10% of the limit after routing (run M30). A first fix, run M29,
+made BUFx12f at the stitch stage every held buffer whose loads spanned more
+than 60 um (41 buffers); the placement that followed differed enough that
+the top's tree came out 25 ps shorter to the tiles, global routing read
+-69.3 ps and detailed routing left four violations, so the fix went to the
+routed database instead, where it sized one buffer (rebuffer4803) and left
+the rest of the layout as it was.
 
 What was not checked
 --------------------

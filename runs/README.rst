@@ -309,3 +309,53 @@ columns stay empty until a level is routed.
      - 0
      - 94,631 after the hold round
      - 51.0% at floorplan
+   * - M27, M5 straps every 2.7 um clear of the tiles' M7 straps, top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +27.4 routed; sign-off -12.1 (hold buffers on u_phase.threshold[286])
+     - 0
+     - +1.6 fast; sign-off +5.0
+     - 0
+     - 0
+     - 97,483 after the hold round
+     - 51.0% at floorplan
+   * - M28, hold rounds with the slow corner's setup, top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +22.4 routed; sign-off +16.4
+     - 0
+     - +1.6 fast; sign-off +4.0; electrical: 0.393 ns at two test enables
+     - 0
+     - 0
+     - 97,908 after the hold round
+     - 51.0% at floorplan
+   * - M29, held test-control buffers over 60 um made BUFx12f at the stitch stage, top
+     - resampler
+     - detailed routing, four violations left (dropped)
+     - -69.3 at global route; -83.3 on the global routes after detailed routing
+     -
+     - -10.9 at global route
+     - 1 track during global routing
+     - 4
+     - 88,300 after the tree
+     - 51.0% at floorplan
+   * - Closing run (commit c1442fb), tile
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +22.2 routed; sign-off +25.3
+     - 0
+     - sign-off +5.0
+     - 0
+     - 0
+     - 32,898 routed
+     - 68.0% at floorplan
+   * - Closing run (commit c1442fb, run M30), top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +22.4 routed, final; sign-off +18.6
+     - 0
+     - +1.5 fast; sign-off +4.0
+     - 0
+     - 0
+     - 97,908 after the hold round
+     - 51.0% at floorplan

@@ -18,18 +18,28 @@ its final DEF.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation and no unrouted net. The closing run is `make
-signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 0a530d4 with an
-empty build folder (`runs/2026-12-24-closing.rst`). In it the tile passes the
-sign-off command in full (SIGNOFF PASS resampler_tile, 28 passed), and the top ends with
-SIGNOFF OPEN, 29 passed, open: ir: every check passes but the static drop, which exceeds the top's
-share at the banks' own pins and at 38 cells between the bank columns (up to
-1.83% on VSS), each bank counted at its Liberty power of 7.2 mW where the
-specification's drop estimate takes 1.5 mW. The project's own check at
-1.5 mW per bank misses on VSS too (1.876%), with the M5 straps at 5.4 um
-for each net. Every miss stands in `signoff/pending`. The RTL is
-frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`).
+The design is **not signed off**: the top ends SIGNOFF OPEN on its static
+drop alone, which stands in `signoff/pending` as a row that starts with
+'tool:', with the project's own check standing in. Both levels are routed
+to GDS at full size with no router violation and no unrouted net. The
+closing run is `make signoff SIGNOFF_RECORD=--record` from a clean checkout
+of commit c1442fb with an empty build folder (`runs/2026-12-25-closing.rst`).
+In it the tile passes the sign-off command in full (SIGNOFF PASS
+resampler_tile, 28 passed), and the top ends with SIGNOFF OPEN, 29 passed,
+open: ir. Every other check of the top passes: timing, DRC, LVS,
+electrical, rebuilt views and goals among them.
+
+The drop check of the sign-off command counts each bank at its Liberty
+power, 7.2 mW at the workload, where the specification's drop estimate
+takes 1.5 mW for each SRAM macro. At that power only the banks' own pin
+nodes stand over the top's share of 1.7% (3.28% on VDD, 2.27% on VSS at
+g_bank[37]); no standard cell does (worst 1.40% and 1.38%). The project's
+own check at the workload's activity with each bank at 1.5 mW stands in
+and passes (`make ir-drop-workload`: top 0.822% and 0.986%, both levels
+1.501% and 1.642%). The top's utilization of 51% against 62% is listed
+after three attempts, and so is the tile's drop at the timer's default
+activity. The RTL is frozen at commit 777607e
+(`runs/2026-12-23-rtl-freeze.rst`).
 
 Figures are from the closing run unless a row says otherwise. Which tool
 runs each step is in `tools/README.rst`.
@@ -42,24 +52,24 @@ runs each step is in `tools/README.rst`.
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run |
-| Top sign-off | SIGNOFF PASS | **OPEN, 29 passed, open: ir**; setup +43.5 ps, hold +9.9 ps over every mode and corner; DRC, LVS, electrical, rebuilt views and goals pass; 697.3 mW | closing run |
+| Top sign-off | SIGNOFF PASS | **OPEN, 29 passed, open: ir** (a 'tool:' row, own check below standing in); setup +18.6 ps, hold +4.0 ps over every mode and corner; DRC, LVS, electrical, rebuilt views and goals pass; 699.8 mW; `signoff run --release` FAIL, 30 passed, failed: ir (a release admits no open item) | closing run |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
 | Top utilization at floorplan | 62% | **51.0% (open)**; at 62% every signal net routed with the channel mouths cut, setup -22.6 ps (`runs/2026-12-24-utilization.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 45.1 ps, insertion 458.0 ps, no flop off the 409.1 ps target, banks 85.0 ps early (slow corner) | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +22.2 ps, hold +26.8 ps; fast corner hold +4.8 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
-| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | **own check at the workload's activity: tile 0.679% VDD and 0.656% VSS, top 1.239% and 1.876% (open on VSS), both levels 1.917% and 2.531% (open on VSS)**; at the timer's default activity tile 2.138% and 1.642%, top 1.318% and 1.595%; **sign-off 3.28% VDD and 2.27% VSS at g_bank[37], banks at 7.2 mW (open)** | `make ir-drop-workload`, `make ir-drop`, top sign-off |
-| Idle and partial-load power | 14% and 82% | idle 0.99%, partial 78.40% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 17.44% SLVT on the routed databases | `make layout-shares` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 55.0 ps, insertion 456.4 ps, no flop off the 396.5 ps target, banks 80.3 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +16.8 ps, hold +23.4 ps; fast corner hold +4.7 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | own check at the workload's activity, banks at 1.5 mW: tile 0.679% VDD and 0.656% VSS, top 0.822% and 0.986%, both levels 1.501% and 1.642% (pass, standing in for sign-off's check); **at the timer's default activity tile 2.138% and 1.642%, both levels 2.981% and 2.663% (open)**, top 0.843% and 1.022%; **sign-off 3.28% VDD and 2.27% VSS at g_bank[37]'s pins, banks at their Liberty 7.2 mW (open, 'tool:' row)**, no standard cell over 1.7% (worst 1.40%) | `make ir-drop-workload`, `make ir-drop`, top sign-off |
+| Idle and partial-load power | 14% and 82% | idle 1.04%, partial 78.45% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 17.32% SLVT on the routed databases | `make layout-shares` |
 | Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
 | Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
 | Global routing | no overflow | 0 at both levels | route stages, `runs/2026-12-24-route-overflow.rst` |
 
-What is open: the top's static drop, in sign-off (banks at their Liberty
-power) and in the own check at 1.5 mW per bank on VSS, which denser M5 straps
-placed clear of the tiles' M7 straps should mend; the tile's own drop at the
-timer's default activity, where it passes at the workload's; and the top's utilization,
-planned at 51% against 62%, after three attempts at 62%. How the drop was
+What is open: the top's static drop in sign-off, where each bank counts at
+its Liberty power ('tool:' row; the own check at the specification's 1.5 mW
+per bank passes); the tile's own drop at the timer's default activity, where
+it passes at the workload's; and the top's utilization, planned at 51%
+against 62%, after three attempts at 62%. How the drop was
 brought down is in `runs/2026-12-24-top-drop.rst`, the cell growth in
 `runs/2026-12-24-cell-growth.rst`, and the integration notes for the engineer
 who places the block are in `doc/integration.rst`.
@@ -76,17 +86,31 @@ are committed in `handoff/`, and sign-off holds them equal to a fresh build;
 parasitics stay build products, listed with their SHA-256, commit and
 generating step in `build/handoff/manifest.tsv`. The top GDS holds the tile
 layouts and empty bank cells, since the kit ships no layout for
-fakeregfile_32x46. The release record is `runs/2026-12-24-release-1.0.rst`.
+fakeregfile_32x46. The release record is `runs/2026-12-25-release-1.0.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit c1442fb, the commit of the closing run, with the
+records of the commits after it, which change no input of the flow
+(`runs/2026-12-25-release-1.0.rst`). `make signoff` from a clean checkout:
+SIGNOFF PASS for resampler_tile, SIGNOFF OPEN for resampler (open: ir, a
+'tool:' row with the own check at 1.5 mW per bank standing in and passing).
+`signoff run --release`: SIGNOFF PASS (29 passed) for resampler_tile,
+SIGNOFF FAIL (30 passed; failed: ir) for resampler, since a release run
+admits no open item. CI (`.ci/run`) passed on commit c1442fb in a clean clone with an
+empty HOME.
 
 ## Planned size
 
 | Level | Estimate | Synthesis | Placed | Routed |
 |---|---|---|---|---|
 | Tile, each | 35,000 | 28,571 | 31,701 | 32,898 |
-| Top | 30,000 | 61,084 | 83,071 | 94,631 |
+| Top | 30,000 | 61,084 | 83,102 | 97,908 |
 
-Counts are cells without macros, fill and taps, at LANES_PER_TILE 5, from
-the stage logs of the closing run; the estimates are the requirements'.
+Counts are cells without macros, fill and taps, at LANES_PER_TILE 5: at
+synthesis from `make cell-groups`, placed and routed from the stage logs of
+the closing run (routed: after the hold round); the estimates are the
+requirements'.
 Where the top's cells go is in `doc/plan.rst`, section Sizes (`make
 cell-groups`).
 
