@@ -359,3 +359,63 @@ columns stay empty until a level is routed.
      - 0
      - 97,908 after the hold round
      - 51.0% at floorplan
+   * - U4, attempt 4: U62-2's floorplan on the flow of release 1.0 (1.949:1), top
+     - resampler
+     - detailed routing, hold round
+     - -58.3 at global route; +13.2 final
+     - 0
+     - +26.7 slow
+     - 0
+     - 0
+     - 95,772 after the hold round
+     - 62.0% at floorplan
+   * - U5, attempt 5: clock channel as a plain one (2:1), top
+     - resampler
+     - global routing
+     - -334.2 at global route
+     - -
+     - -2.6 at global route
+     - on M2, M4 and M6 at the channel mouths; 78,503 violations foreseen
+     - not run
+     - 91,654 after the trees
+     - 62.3% at floorplan
+   * - U10, attempt 6: row-grid column, clock channel twice a plain one, top
+     - resampler
+     - detailed routing, stalled; stopped
+     - -72.1 at global route
+     - -
+     - +3.0 at global route
+     - 0; 13,111 foreseen
+     - 30 after rerouting, at the channels' east ends
+     - -
+     - 61.9% at floorplan
+   * - U13, attempt 7: plain channels' 30 um east ends rowless, top
+     - resampler
+     - detailed routing, hold round
+     - -24.7 final
+     - -1,199
+     - +27.2 slow
+     - 0
+     - 0
+     - 97,381 after the hold round
+     - 61.9% at floorplan
+   * - U22, attempt 7 with the test controls held through global placement and setup repair on the global routes, top
+     - resampler
+     - detailed routing, hold round
+     - -13.0 final
+     - -147
+     - +23.2 slow
+     - 0
+     - 0
+     - 94,307 after the hold round
+     - 61.9% at floorplan
+   * - U30, attempt 7 with clock buffers on the fine stage's late registers (branch utilization-62, commit 2420200), top
+     - resampler
+     - detailed routing, hold round; sign-off's timing checks
+     - +4.1 final; sign-off -7.0
+     - 0; sign-off -17.4
+     - +23.1 slow; sign-off +3.4
+     - 0
+     - 0
+     - 94,475 after the hold round
+     - 61.9% at floorplan

@@ -1,0 +1,274 @@
+Top utilization of 62%, attempts 4 to 7
+=======================================
+
+Release 1.0 plans the top at 51%. These runs take the top to the
+specification's 62% with the frozen RTL, after the attempts of
+``runs/2026-12-24-utilization.rst``. The flow of the last attempt is commit
+2420200 on the branch ``utilization-62``; the main line stays at 51%, as
+released. Every run sets ``TOP_UTILIZATION=0.62``
+on make's command line. Runs U4 to U11 were placed and globally routed with 4
+threads (``PNR_THREADS=4``), U4 detailed-routed with 8; U12 onwards ran every
+stage with 8 threads, the flow's default. Slack is setup slack at the slow
+corner in func mode as the flow reads it after the hold round (``final``),
+unless a stage is named. The foreseen violations come from
+``tools/routability.tcl`` on the global route, the crowded-place pictures from
+``scripts/congestion_picture.tcl``.
+
+Attempt 4: the floorplan of attempt U62-2 on the current flow
+--------------------------------------------------------------
+
+Run U4 is commit 573020c's floorplan (rows cut out of the plain channels' east
+mouths, 4 um into the channel and 3 um into the strip; the die kept as tall as
+the tile column and narrowed, 425.682 x 218.430 um, 1.949:1) on the flow of
+release 1.0, with its grid of M5 straps every 2.7 um clear of the tiles' M7
+straps and its hold rounds that load the slow corner.
+
+* Global routing: no overflow, 12,425 violations foreseen (9,482 in A2), the
+  tightest place 128% at the channel mouths; setup -58.3 ps, hold +6.8 ps, on
+  ``u_tile1`` results into ``u_rotator.fine_lane``.
+* Detailed routing: 20,773 violations to 0 in 17 passes, and clean again in
+  the setup and hold rounds. No supply fault is left: the V7 and M5 faults of
+  A2 were the old grid's.
+* Final: setup +13.2 ps, hold +26.7 ps slow, 95,772 cells after the hold
+  round.
+* The same floorplan with the global placement seeds 2 and 3 read -35.9 and
+  -65.1 ps after global routing (the last round in their logs was two and one
+  tracks short): the result is not a chance draw.
+
+Attempt 4 closes timing and routing, but its outline of 1.949:1 misses the
+floorplan check's 2 +- 0.05 by 0.001, since the column with its 10.53 um
+clock channel is 216.27 um tall, 4.3 um more than the core of a 2:1 die at
+62%.
+
+.. figure:: ../doc/images/utilization_62_u4.png
+
+   Run U4: crowded places of its global route.
+
+What the clock channel carries
+------------------------------
+
+In the routed top of release 1.0, horizontal wires were counted where they
+cross lines across each channel. The clock channel carried 0 to 3 nets across
+its middle (x = 60 to 320 um), a plain channel 23 or 24; at the tiles' east
+edge both carried about 200 (205 and 202). In U4, 134 to 168 nets ran along
+the clock channel 5 to 10 um inside the tiles' east edge, and 439 M7 segments
+over the tiles ended inside it, against 245 to 340 in a plain channel: the
+rotator strip's wires leave it through the channels' east ends onto M7 over
+the tiles, and most at mid-column, where the group stage crosses the column.
+In a plain channel of 5.13 um, about 50 nets ran 18 um inside the tiles' east
+edge, 150 at 10 um and 240 at 2 um (U4).
+
+Attempt 5: a column of plain channels
+--------------------------------------
+
+The clock channel made as wide as a plain one (5.13 um) gives a column of
+210.87 um and a 2:1 die of 427.140 x 213.570 um at 62.3%.
+
+* U5 (the channel open like the others, rows cut out of every east mouth):
+  global routing ended with overflow on M2, M4 and M6, every overflowing edge
+  at x = 344.85 um, just inside the channels' east mouths, among rotator
+  cells in the channels' east ends; setup -334.2 ps on detours; 78,503
+  violations foreseen, 53,766 of them in the strip (6,976 in U4). The strip's
+  middle was 73 to 89% full, and its ends nearly empty.
+* U6 (U5 with a partial blockage that holds the strip to 65%): placement
+  repair began at -958 ps; stopped.
+* U7 (the channel of plain width blocked, as the clock channel is): the
+  select registers ``u_write_control.fine_shift[0]`` and ``[1]`` stood 250 um
+  west of the strip, and global routing read -1,285 ps.
+* U8 and U9 (U5 and U7 with each register of a wide select, and its buffers,
+  moved to the centre of its loads after global placement): -320.7 and
+  -482.6 ps after global routing.
+
+.. figure:: ../doc/images/utilization_62_u5.png
+
+   Run U5: crowded places of its global route.
+
+Attempt 6: a clock channel twice a plain one, on the row grid
+-------------------------------------------------------------
+
+The tiles leave the 5.4 um strap pitch for the row grid, so that the plain
+channels can narrow while the clock channel stays about twice as wide and
+blocked. The M7 straps over each tile join its M6 pins to the M8 straps at
+any offset.
+
+* U10 (plain channels of 4.59 um, clock channel 9.45 um; die 428.220 x
+  214.110 um, 61.9%): global routing without overflow, -72.1 ps, 13,111
+  violations foreseen. Detailed routing came down from 22,415 to 131 in 25
+  passes and stalled; after two rounds of rerouting 30 were left, all at x =
+  343 to 346 um, where the rows of the channels' east ends stop, and at the
+  column's north-east corner.
+* U11 (4.32 and 10.8 um): -96.5 ps after global routing.
+* U12 and U15 (the rows cut back 8 and 18 um): the stall moved to the new row
+  ends, 17 to 23 violations in U12 and 277 to 422 in U15; stopped.
+
+.. figure:: ../doc/images/utilization_62_u10.png
+
+   Run U10: crowded places of its global route.
+
+Attempt 7: rowless channel ends, placement and routed repairs
+-------------------------------------------------------------
+
+With the rows cut out of the whole 30 um of each plain channel's east end
+(U13), detailed routing closed in 8 passes and stayed clean in every run that
+followed. The remaining runs worked on timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Final setup (ps)
+     - TNS (ps)
+     - Cells
+   * - U13
+     - rows cut out of the plain channels' 30 um east ends
+     - -24.7
+     - -1,199
+     - 97,381
+   * - U14
+     - U13 with a higher price of period in the routed repair
+     - -23.0 (the repair only resized; not kept)
+     - -1,134
+     - 97,381
+   * - U16
+     - each tile's fine-stage registers held in an inclusive region beside it
+     - placement repair began at -2,668; stopped
+     -
+     -
+   * - U17
+     - the same registers set out beside their tiles and held through global
+       placement
+     - 16 tracks of overflow, 200,044 first-pass violations; stopped
+     -
+     -
+   * - U18
+     - U13 with one 0.192 um step kept in hand in the column
+     - -53.0
+     - -9,409
+     - 97,886
+   * - U19
+     - the tile's result budget 395 ps in place of 335 (results 46 ps
+       earlier at the worst pin)
+     - -54.3
+     - -2,666
+     - 97,428
+   * - U20
+     - the core's M5 straps kept out of the rowless channel parts
+     - -130.4
+     - -20,284
+     -
+   * - U21
+     - scan enable and test mode held unbuffered through global placement
+     - -33.0
+     - -2,013
+     - 94,141
+   * - U22
+     - setup repair on the global routes
+     - -13.0
+     - -147
+     - 94,307
+   * - U23
+     - U22 with a higher price of period in that repair (taken back; GR
+       -147.2)
+     - stopped
+     -
+     -
+   * - U24
+     - U22 with a setup margin of 60 ps in the tree stages
+     - -25.2
+     - -416
+     -
+   * - U25
+     - U22 with one clock buffer on each register short of setup whose
+       outputs have room, and one on its scan input
+     - -7.4 (core reset synchronizer to the read side's clock gate)
+     - -7.4
+     -
+   * - U26
+     - U25 and a second routed repair
+     - +4.2
+     - 0
+     -
+   * - U27
+     - U26 taking registers under 15 ps of slack
+     - +4.1
+     - 0
+     -
+   * - U28
+     - U27 with up to three buffers a register
+     - -6.9 (eq_ready into the read side's clock gates, after the hold round)
+     - -106
+     -
+   * - U29
+     - U28 on the fine stage's registers alone
+     - -6.9 (the same paths)
+     - -105
+     -
+   * - U30
+     - U27 on the fine stage's registers alone, one buffer each (90
+       registers)
+     - +4.1
+     - 0
+     - 94,475
+
+U32 (U30 with up to two buffers a register) read -6.9 ps on the same
+eq_ready paths as U28 and U29. U30 and U32 both carry about 48 ps of hold
+buffers on eq_ready's tree, but in U32 the port's delay counts from a clock
+arrival 22 ps later (eq_ready's buffer output at 757.8 ps against 735.3 ps):
+the port budgets are timed from the register clock pin nearest the mean
+arrival, which the clock buffers can move. In U29 the hold round's session,
+which loads the fast and the slow corner, read the worst setup 17 ps better
+than the slow corner alone. Neither effect was pursued further.
+
+U31 (U30 with the tile's result budget back at 335 ps, the tile of release
+1.0) read -41.7 ps after the repair on the global routes, and its detailed
+routing stalled at 250 to 280 violations after 13 passes; it was stopped.
+The build of commit 2420200 from an empty build folder repeated U30 exactly
+(+4.14 ps setup, +23.14 ps hold, 90 fine-stage registers and 180 buffers in
+the clock ECO).
+
+From U13 on the worst paths all ran from the tiles' results into
+``u_rotator.fine_lane``. The fine stage is clocked some 30 ps ahead of the
+west band and of the tiles' registers that launch into it (slow corner clock
+arrivals in U22: fine stage 390 ps on average, phase accumulator 419 ps,
+feeders 418 ps), and the registers that missed kept 328 ps or more of slack on their
+outputs, which the clock buffers of U25 onwards spend. Some fine-stage
+registers stood far from their tiles (those of samples 13 to 17, 100 um
+south, beside ``u_tile7``), and the cyclic shift gives u_tile0's fine stage
+inputs from u_tile7, 190 um away. Run to run, changes that should not matter
+moved the result by 30 ps or more (U13 against U18, U19 against U20): the
+strip and the west band are both at their limits at 62% (in U21 the phase
+accumulator's worst path was -5 ps as well).
+
+Sign-off on the best layout
+---------------------------
+
+The sign-off command's timing checks (parasitics, corners, slack) were run on
+U30's layout alone. Parasitics and corners passed; slack failed:
+
+::
+
+    fail setup/func/SS: -0.006972 ns (at least 0), u_tile6/result[168] to
+      u_rotator.fine_lane[1448]$_DFFE_PP_/D; 4 of 37542 endpoints miss, by
+      0.01739 ns in all
+    figures: setup_slack_ns=-0.006972 hold_slack_ns=0.00338
+
+Sign-off reads that path 11 ps worse than the flow's extraction (+4.1 ps);
+in release 1.0 the difference was 4 to 6 ps. The tile with the result
+budget of 395 ps was run through the whole sign-off: its drop check failed
+(VSS 0.817%, limit 0.8%, 5.72 mV at ``output527``, the result drivers at its
+north-east corner; its power rose from 37.3 to 38.2 mW), and every other
+check of release 1.0 passed but the record and the rebuilt views, which
+follow the new layout.
+
+Not run or checked
+------------------
+
+The whole sign-off of the top, the flat timing across both levels, the drop
+checks, the scan shift simulation, the equivalence and the floorplan check
+were run on no layout of attempt 7 but as stated above; the floorplan check
+passed on U22's placed database (2.000:1, 61.8% of 16,752 um2, widest channel
+10.58 um). The runs U4 to U11 were judged at global route with 4 threads and
+would not repeat at 8. Only U30's flow is committed (commit 2420200); the
+other runs were made from working copies that differed from it or from the
+main line as their rows say, and are not kept.
