@@ -3,9 +3,9 @@ Top utilization of 62%, attempts 4 to 7
 
 Release 1.0 plans the top at 51%. These runs take the top to the
 specification's 62% with the frozen RTL, after the attempts of
-``runs/2026-12-24-utilization.rst``. The flow of the last attempt is commit
-2420200 on the branch ``utilization-62``; the main line stays at 51%, as
-released. Every run sets ``TOP_UTILIZATION=0.62``
+``runs/2026-12-24-utilization.rst``. The flows of runs U30 and U33 are
+commits 2420200 and 6fea959 on the branch ``utilization-62`` (with U33's
+hand-off views in commit 3785dd7); the main line stays at 51%, as released. Every run sets ``TOP_UTILIZATION=0.62``
 on make's command line. Runs U4 to U11 were placed and globally routed with 4
 threads (``PNR_THREADS=4``), U4 detailed-routed with 8; U12 onwards ran every
 stage with 8 threads, the flow's default. Slack is setup slack at the slow
@@ -261,14 +261,78 @@ north-east corner; its power rose from 37.3 to 38.2 mW), and every other
 check of release 1.0 passed but the record and the rebuilt views, which
 follow the new layout.
 
+Run U33: the tile's result budget at 365 ps
+-------------------------------------------
+
+U33 is U30 with the tile's result budget at 365 ps (140 ps for the wire), so
+that the tile's result drivers grow less (commit 6fea959 on the branch). The
+top's synthesis, which reads the tile's new timing view, gave 62,000 cells
+(10,454 um2), so the die became 429.300 x 214.650 um (2:1, 61.7% of
+16,939 um2) with plain channels of 4.59 um and a 9.80 um clock channel. The
+tile passed the sign-off command's checks but the record and the rebuilt
+views, which follow the new layout: its drop reads within 0.8% again, DRC and
+LVS pass. The top,
+with 58 fine-stage registers clocked later, read +10.3 ps of setup and
++23.7 ps of hold after the hold round, and sign-off's timing checks passed:
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    figures: period_ns=0.7407 setup_slack_ns=0.007091 hold_slack_ns=0.001966
+
+Clean run of the branch
+-----------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran from a clean checkout of commit
+3785dd7 on the branch (U33's flow, with its hand-off views, supply feed
+points and routed picture committed) with an empty build folder, on 8
+threads, and built U33's layouts again. Its verdicts:
+
+::
+
+    SIGNOFF PASS resampler_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst clockgate$_1031/SE 0.6136 ns (at most 0.32), clockgate$_1035/SE 0.6135 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.3444 % (at most 1.7), 23.4 mV at g_bank[37].u_bank.u_ram (394.972, 12.096)
+            fail drop/VSS: 5.3243 % (at most 1.7), 37.3 mV at g_bank[38].u_bank.u_ram (405.07, 11.328)
+    PASS  drc          3 of 3 items passed
+
+The tile is signed off at this budget as at release 1.0's (setup +17.7 ps,
+hold +13.6 ps, 38.5 mW, die 6,741 um2), and ``signoff run --release``
+passed on it too. The top passes timing, DRC, LVS, routing, grid, power, the
+rebuilt views and every function check, but fails the electrical check at
+two clock gates' test enables: a held BUFx6f of the test mode tree in the
+east band, made BUFx12f by the hold round, drives them 305 um away in the
+west band. The drop at the banks' pins, with the banks at their Liberty
+power, rose from 3.28% and 2.27% at 51% to 3.34% and 5.32%. The top reads
+setup +7.1 ps and hold +2.0 ps, 712.5 mW, a die of 92,149 um2 (goal at most
+96,607 um2, passes) and 95,570 cells after the hold round; its verdict:
+
+::
+
+    SIGNOFF FAIL resampler (not signed off): 28 passed; failed: electrical; open: ir; not applicable: frozen, antenna, faults, record
+
+The project's own checks of that run were still going when this record was
+written, and are not reported here. The hold round of the flow now gives a
+held test-control load more than 100 um from its buffer a held BUFx12f of
+its own, halfway to it (commit 0ad5750 on the branch); that change was
+started in a trial run from the clean run's build, whose top did not repeat
+the clean run's routing (44 to 210 violations in the routed repair rounds),
+and was stopped: it is not yet run through.
+
 Not run or checked
 ------------------
 
 The whole sign-off of the top, the flat timing across both levels, the drop
 checks, the scan shift simulation, the equivalence and the floorplan check
-were run on no layout of attempt 7 but as stated above; the floorplan check
+were run on no layout of attempt 7 before the clean run of the branch but as
+stated above; the floorplan check
 passed on U22's placed database (2.000:1, 61.8% of 16,752 um2, widest channel
 10.58 um). The runs U4 to U11 were judged at global route with 4 threads and
-would not repeat at 8. Only U30's flow is committed (commit 2420200); the
-other runs were made from working copies that differed from it or from the
+would not repeat at 8. Only the flows of U30 and U33 are committed (commits 2420200 and
+6fea959); the other runs were made from working copies that differed from it or from the
 main line as their rows say, and are not kept.

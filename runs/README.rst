@@ -419,3 +419,23 @@ columns stay empty until a level is routed.
      - 0
      - 94,475 after the hold round
      - 61.9% at floorplan
+   * - U33, U30 with the tile's results budgeted 365 ps, top
+     - resampler
+     - detailed routing, hold round; sign-off's timing checks
+     - +10.3 final; sign-off +7.1
+     - 0
+     - +23.7 slow; sign-off +2.0
+     - 0
+     - 0
+     - -
+     - 61.7% at floorplan
+   * - Clean run of branch utilization-62 (commit 3785dd7), top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - sign-off +7.1
+     - 0
+     - sign-off +2.0
+     - 0
+     - 0 (sign-off DRC passes)
+     - 95,570 after the hold round
+     - 61.7% at floorplan
