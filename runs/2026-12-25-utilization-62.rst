@@ -316,8 +316,18 @@ setup +7.1 ps and hold +2.0 ps, 712.5 mW, a die of 92,149 um2 (goal at most
 
     SIGNOFF FAIL resampler (not signed off): 28 passed; failed: electrical; open: ir; not applicable: frozen, antenna, faults, record
 
-The project's own checks of that run were still going when this record was
-written, and are not reported here. The hold round of the flow now gives a
+The run took 75 minutes. Its own checks: four-state, operand hold, scan
+input proof, equivalence of both final netlists, flat timing in both modes
+at both corners, the gated and SLVT shares and the hand-off check pass; the
+scan shift simulation passes every chain (tile 2 of 2, top 17 of 17); the
+power ratios read 0.99% idle and 78.40% partial. The drop at the workload's
+activity with each bank at 1.5 mW, the check that stands in for sign-off's
+drop, now fails for the tile: 0.961% on VDD against its 0.8% (VSS 0.695%);
+the top reads 0.954% and 1.626% against 1.7%, both levels 1.915% and 2.321%
+against 2.5%. At the timer's default activity the tile reads 1.689% and
+1.767%, the top 1.728% on VSS (over 1.7%), both levels 2.790% and 3.494%.
+So at 62% the drop row no longer has a passing own check to stand in for
+it, besides the electrical miss. The hold round of the flow now gives a
 held test-control load more than 100 um from its buffer a held BUFx12f of
 its own, halfway to it (commit 0ad5750 on the branch); that change was
 started in a trial run from the clean run's build, whose top did not repeat
