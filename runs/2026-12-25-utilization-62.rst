@@ -334,6 +334,127 @@ started in a trial run from the clean run's build, whose top did not repeat
 the clean run's routing (44 to 210 violations in the routed repair rounds),
 and was stopped: it is not yet run through.
 
+Attempt 8: the tile's east M5 pair
+----------------------------------
+
+The tile's drop at the workload peaked at its south-east corner: 6.73 mV at
+x = 306.6 um, y = 0.8 to 1.9 um, among the result drivers (``output567``,
+``rebuffer2549``), where the tile's M5 comb ends 3.1 um short of the core's
+east edge (its last pair at x = 303.72 and 303.91 um) and the rails take
+their current from one side. The tile's grid got one more M5 pair, 0.5 um
+inside the core's east edge (commit 2b0eea6 on the branch).
+
+Run U34 is the branch (commit 0ad5750's hold round) with that grid:
+
+* Tile: routed clean, setup +11.4 ps in the flow. The drop at the workload,
+  read with the activity of the clean run (whose names the new netlist keeps
+  but for some repair buffers: 40.37 mW against 39.37), fell from 0.961% to
+  0.739% on VDD (5.17 mV, now at mid-tile) and read 0.720% on VSS: within
+  the tile's 0.8%. The sign-off command on the tile (``--out`` of its own,
+  6 cores) passed every check but the rebuilt views and the record, which
+  follow the new layout: setup +10.8 ps, hold +12.7 ps, drop, DRC, LVS,
+  mutants and the gate-level simulation pass; 38.75 mW.
+* Top: the top's synthesis reads the tile's timing view, and with the new
+  view gave 16,793 um2 (16,939 in the clean run), so the die became
+  428.760 x 214.380 um with a clock channel of 9.53 um, and every later
+  stage was a new draw. Setup read -298.4 ps after the clock tree, -260.4 ps
+  on the global routes and -218.7 ps after their repair (-131.4 and -43.7 ps
+  in the clean run), -189.6 ps after detailed routing (0 violations) and
+  -189.3 ps after the hold round. The worst path left ``u_tile2``'s result
+  at the tile's east edge, ran west along a channel to an AOI21 of the fine
+  stage at x = 40 um in the west band (its select from a buffer of
+  ``u_write_control.fine_shift[0]``'s tree at x = 73 um in a channel), and
+  back east to ``u_rotator.fine_lane[603]``: 25 buffers each way. Of the
+  cells that drive the fine-stage registers through logic, 2,761 of 10,630
+  stood west of x = 320 um (in the channels and the west band) at placement
+  and 2,531 of 10,136 at global routing, against 2,676 of 10,418 and 2,143
+  of 9,801 in the clean run.
+
+Three changes to the top's placement were tried on U34, each judged at
+global routing or in detailed routing, and none kept:
+
+* U35: every signal net of 64 loads or more (154 nets with the test
+  controls) held through global placement, as the test controls are. The
+  fine stage drew together (1,697 of its 8,901 cells west of x = 320 um at
+  global routing) and setup read -196.7 ps on the global routes and -35.5 ps after
+  their repair; but the global route asked 12% more tracks (2,059,009
+  against 1,842,374), 6% of the die above what detailed routing can fill
+  (135% at the tiles' west edge), and detailed routing stalled between 311
+  and 531 violations at the strip's channel mouths (x = 351 to 358 um,
+  y = 52 and 111 um) after 15 minutes; it was stopped.
+* U36: only the repeater trees of registers that reach 64 loads or more
+  held (65 nets). The fine-stage selects, rebuilt after their registers were
+  centred, missed at placement (``fine_shift[0]`` to ``fine_lane[1123]``,
+  -265.9 ps), and setup read -577.5 ps on the global routes, with 13% of the
+  die above what detailed routing can fill; stopped at global routing.
+* U37: each fine-stage cell other than a repeater that stood west of the
+  column's east edge after global placement (252 cells) moved to the centre
+  of the fine-stage registers that it reaches. Setup read -134.6 ps after the
+  repair on the global routes (``u_write_gate.u_cell_west/ENA``, its enable
+  through a NAND in the west band; fine-stage paths -78 to -119 ps), with 50
+  gcell edges short of tracks in the strip at y = 80 to 100 um; detailed
+  routing began at 151,312 violations, all at x = 340 to 380 um and y = 40
+  to 150 um, and swung between 63,489 and 174,252 in eight passes; it was
+  stopped. The same move limited to cells west of the column itself found
+  none after global placement (the west-band mux of U34 is placed later, by
+  the repairs), so that run would have been U34 and was stopped.
+
+U34 was then run again from the same files and repeated exactly (-189.26 ps
+after the hold round). Its hold round split the two far test-control loads
+of the clean run's electrical miss (``load_slew22535`` and
+``load_slew22456``, each with one load, behind held BUFx12f at (218.7,
+120.3) and (200.6, 88.0) um before legalisation), and the sign-off
+command's timing checks on that layout (``--only
+parasitics,electrical,corners,slack``, an ``--out`` of its own) passed the
+electrical check, which the clean run had failed:
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.19863 ns (at least 0), u_tile2/result[123] to u_rotator.fine_lane[603]$_DFFE_PP_/D; 400 of 37542 endpoints miss, by 23.41 ns in all
+    PASS  corners      11 of 11 items passed
+    figures: period_ns=0.7407 setup_slack_ns=-0.19863 hold_slack_ns=0.00862
+
+``tools/routability.tcl`` on the global routes foresaw 11,547 violations
+in the clean run (7,461 of them in the strip, x = 350 to 372 um), 40,063 in
+U34 (17,757) and 156,767 in U37 (113,069).
+
+.. figure:: ../doc/images/utilization_62_u34.png
+
+   Run U34: crowded places of its global route, in the west band and the
+   strip, most at mid-column.
+
+.. figure:: ../doc/images/utilization_62_u37.png
+
+   Run U37: with the fine stage's cells held to the strip, the whole strip
+   is crowded.
+
+What limits the top at 62%
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clean run's routed top (attempt 7), the vertical wire in the rotator
+strip (x = 351.3 to 369.7 um, 18.4 um wide) was 65,080 um on M3, 45,074 um on
+M5 and 38,780 um on M7, 60%, 55% and 64% of those layers' tracks over the
+full height of 212.5 um, against 34%, 34% and 29% in the west band, 33%
+(M5) and 26% (M7) over the bank block beside it, and 1.6% of M7 over the
+tiles, which the strip's wires reach only through the channels' east ends
+(counted from the routed DEF by x alone). The strip carries the eight tiles'
+1,600 results in, the fine stage's shifts, and the group stage, whose every
+bit takes one fine-stage register of each tile and so spans the column. At
+51% the strip is 21.8 um wide; at 62%, with the bands shared out by the
+synthesised cell area of the logic beside each, it is 18.4 um, and the west
+band, the only band from which it could take width, holds 7,433 um2 of
+cells in its 8,925 um2 after routing (83%). The runs of attempts 7 and 8
+show what that leaves: cells that global placement or the repairs put out
+of the strip lengthen the fine-stage paths by up to 200 ps, and cells held
+in it stall detailed routing at its channel mouths; between these, the same
+top flow gave +7.1 ps (clean run) and -189.3 ps (U34) with two routings of
+the tile. A top at 62% that closes for any routing of the tile needs more
+room for the strip's wires, whose number the frozen RTL's group stage sets,
+than the bands give at this utilization.
+
 Not run or checked
 ------------------
 
@@ -343,6 +464,12 @@ were run on no layout of attempt 7 before the clean run of the branch but as
 stated above; the floorplan check
 passed on U22's placed database (2.000:1, 61.8% of 16,752 um2, widest channel
 10.58 um). The runs U4 to U11 were judged at global route with 4 threads and
-would not repeat at 8. Only the flows of U30 and U33 are committed (commits 2420200 and
-6fea959); the other runs were made from working copies that differed from it or from the
-main line as their rows say, and are not kept.
+would not repeat at 8. Only the flows of U30, U33 and U34 are committed
+(commits 2420200, 6fea959 and 2b0eea6); the other runs were made from
+working copies that differed from it or from the main line as their rows
+say, and are not kept. Attempt 8's top went through no sign-off check but
+the four timing checks above, its tile through the whole sign-off command
+but with the committed views of attempt 7 (so its rebuilt check failed), and
+neither went through the project's own checks but the tile's drop at the
+workload, which was read with the clean run's activity rather than a
+simulation of U34's netlists.

@@ -439,3 +439,53 @@ columns stay empty until a level is routed.
      - 0 (sign-off DRC passes)
      - 95,570 after the hold round
      - 61.7% at floorplan
+   * - U34, attempt 8: the tile's grid with one more M5 pair at its east edge (branch utilization-62, commit 2b0eea6), tile
+     - resampler_tile
+     - detailed routing, sign-off
+     - sign-off +10.8
+     - 0
+     - sign-off +12.7
+     - 0
+     - 0 (sign-off DRC passes)
+     - 28,764
+     - 68% at floorplan
+   * - U34, top
+     - resampler
+     - detailed routing, hold round; sign-off's timing checks
+     - -189.3 final; sign-off -198.6
+     - sign-off -23,410
+     - +0.66 final; sign-off +8.6
+     - 0
+     - 0
+     - -
+     - 61.7% at floorplan
+   * - U35, U34 with every net of 64 loads or more held through global placement, top
+     - resampler
+     - detailed routing, stopped
+     - -35.5 global route
+     - -
+     - -57.4 global route
+     - 0
+     - 311 to 531, stalled
+     - -
+     - 61.7% at floorplan
+   * - U36, U34 with the repeater trees of registers of 64 loads or more held through global placement, top
+     - resampler
+     - global routing, stopped
+     - -577.5 global route
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - 61.7% at floorplan
+   * - U37, U34 with 252 fine-stage cells moved back to the strip after global placement, top
+     - resampler
+     - detailed routing, stopped
+     - -134.6 global route
+     - -5,492 global route
+     - -46.4 global route
+     - 50 edges
+     - 63,489 to 174,252, stopped
+     - -
+     - 61.7% at floorplan
