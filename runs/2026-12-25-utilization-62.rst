@@ -3,9 +3,11 @@ Top utilization of 62%, attempts 4 to 7
 
 Release 1.0 plans the top at 51%. These runs take the top to the
 specification's 62% with the frozen RTL, after the attempts of
-``runs/2026-12-24-utilization.rst``. The flows of runs U30 and U33 are
-commits 2420200 and 6fea959 on the branch ``utilization-62`` (with U33's
-hand-off views in commit 3785dd7); the main line stays at 51%, as released. Every run sets ``TOP_UTILIZATION=0.62``
+``runs/2026-12-24-utilization.rst``. The flows of these runs were kept on a
+branch, ``utilization-62``, that was never merged and was later lost with the
+machine that held it, so none of them can be built from this repository:
+the figures below are records of those runs, and the flow changes are
+described here, not kept. The main line stays at 51%, as released. Every run sets ``TOP_UTILIZATION=0.62``
 on make's command line. Runs U4 to U11 were placed and globally routed with 4
 threads (``PNR_THREADS=4``), U4 detailed-routed with 8; U12 onwards ran every
 stage with 8 threads, the flow's default. Slack is setup slack at the slow
@@ -223,7 +225,7 @@ than the slow corner alone. Neither effect was pursued further.
 U31 (U30 with the tile's result budget back at 335 ps, the tile of release
 1.0) read -41.7 ps after the repair on the global routes, and its detailed
 routing stalled at 250 to 280 violations after 13 passes; it was stopped.
-The build of commit 2420200 from an empty build folder repeated U30 exactly
+A build of U30's flow from an empty build folder repeated U30 exactly
 (+4.14 ps setup, +23.14 ps hold, 90 fine-stage registers and 180 buffers in
 the clock ECO).
 
@@ -265,7 +267,7 @@ Run U33: the tile's result budget at 365 ps
 -------------------------------------------
 
 U33 is U30 with the tile's result budget at 365 ps (140 ps for the wire), so
-that the tile's result drivers grow less (commit 6fea959 on the branch). The
+that the tile's result drivers grow less. The
 top's synthesis, which reads the tile's new timing view, gave 62,000 cells
 (10,454 um2), so the die became 429.300 x 214.650 um (2:1, 61.7% of
 16,939 um2) with plain channels of 4.59 um and a 9.80 um clock channel. The
@@ -285,8 +287,8 @@ with 58 fine-stage registers clocked later, read +10.3 ps of setup and
 Clean run of the branch
 -----------------------
 
-``make signoff SIGNOFF_RECORD=--record`` ran from a clean checkout of commit
-3785dd7 on the branch (U33's flow, with its hand-off views, supply feed
+``make signoff SIGNOFF_RECORD=--record`` ran from a clean checkout of the
+branch's last commit of U33's flow (with its hand-off views, supply feed
 points and routed picture committed) with an empty build folder, on 8
 threads, and built U33's layouts again. Its verdicts:
 
@@ -329,7 +331,7 @@ against 2.5%. At the timer's default activity the tile reads 1.689% and
 So at 62% the drop row no longer has a passing own check to stand in for
 it, besides the electrical miss. The hold round of the flow now gives a
 held test-control load more than 100 um from its buffer a held BUFx12f of
-its own, halfway to it (commit 0ad5750 on the branch); that change was
+its own, halfway to it; that change was
 started in a trial run from the clean run's build, whose top did not repeat
 the clean run's routing (44 to 210 violations in the routed repair rounds),
 and was stopped: it is not yet run through.
@@ -342,9 +344,9 @@ x = 306.6 um, y = 0.8 to 1.9 um, among the result drivers (``output567``,
 ``rebuffer2549``), where the tile's M5 comb ends 3.1 um short of the core's
 east edge (its last pair at x = 303.72 and 303.91 um) and the rails take
 their current from one side. The tile's grid got one more M5 pair, 0.5 um
-inside the core's east edge (commit 2b0eea6 on the branch).
+inside the core's east edge.
 
-Run U34 is the branch (commit 0ad5750's hold round) with that grid:
+Run U34 is the branch, with the hold round above, and that grid:
 
 * Tile: routed clean, setup +11.4 ps in the flow. The drop at the workload,
   read with the activity of the clean run (whose names the new netlist keeps
@@ -464,10 +466,10 @@ were run on no layout of attempt 7 before the clean run of the branch but as
 stated above; the floorplan check
 passed on U22's placed database (2.000:1, 61.8% of 16,752 um2, widest channel
 10.58 um). The runs U4 to U11 were judged at global route with 4 threads and
-would not repeat at 8. Only the flows of U30, U33 and U34 are committed
-(commits 2420200, 6fea959 and 2b0eea6); the other runs were made from
-working copies that differed from it or from the main line as their rows
-say, and are not kept. Attempt 8's top went through no sign-off check but
+would not repeat at 8. The flows of U30, U33 and U34 were committed on the
+branch only, which was lost, and the other runs were made from working
+copies that differed from it or from the main line as their rows say: none
+of these flows is kept. Attempt 8's top went through no sign-off check but
 the four timing checks above, its tile through the whole sign-off command
 but with the committed views of attempt 7 (so its rebuilt check failed), and
 neither went through the project's own checks but the tile's drop at the

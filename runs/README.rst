@@ -409,7 +409,7 @@ columns stay empty until a level is routed.
      - 0
      - 94,307 after the hold round
      - 61.9% at floorplan
-   * - U30, attempt 7 with clock buffers on the fine stage's late registers (branch utilization-62, commit 2420200), top
+   * - U30, attempt 7 with clock buffers on the fine stage's late registers (branch utilization-62, not kept), top
      - resampler
      - detailed routing, hold round; sign-off's timing checks
      - +4.1 final; sign-off -7.0
@@ -429,7 +429,7 @@ columns stay empty until a level is routed.
      - 0
      - -
      - 61.7% at floorplan
-   * - Clean run of branch utilization-62 (commit 3785dd7), top
+   * - Clean run of branch utilization-62 (not kept), top
      - resampler
      - detailed routing, extracted, sign-off
      - sign-off +7.1
@@ -439,7 +439,7 @@ columns stay empty until a level is routed.
      - 0 (sign-off DRC passes)
      - 95,570 after the hold round
      - 61.7% at floorplan
-   * - U34, attempt 8: the tile's grid with one more M5 pair at its east edge (branch utilization-62, commit 2b0eea6), tile
+   * - U34, attempt 8: the tile's grid with one more M5 pair at its east edge (branch utilization-62, not kept), tile
      - resampler_tile
      - detailed routing, sign-off
      - sign-off +10.8

@@ -39,11 +39,11 @@ and passes (`make ir-drop-workload`: top 0.822% and 0.986%, both levels
 1.501% and 1.642%). The top's utilization of 51% against 62% is listed
 after eight attempts, and so is the tile's drop at the timer's default
 activity. The best top at 62% in a 2:1 outline, on the branch
-`utilization-62` (commit 3785dd7), went through `make signoff` from a clean
+`utilization-62` (never merged, and since lost, so its flows are not kept), went through `make signoff` from a clean
 checkout: the tile passes, and the top passes timing, DRC and LVS but fails
 the electrical check at two clock gates' test enables, and the own drop
 check that stands in for sign-off's reads 0.961% in the tile against 0.8%.
-Attempt 8 (branch commit 2b0eea6) mends both, but its new tile gave the top
+Attempt 8 mends both, but its new tile gave the top
 a new draw that misses setup by 198.6 ps, and no placement change closed it:
 at 62% the rotator strip between the tiles and the banks is 18.4 um wide and
 its vertical tracks are the most used on the die
@@ -63,7 +63,7 @@ runs each step is in `tools/README.rst`.
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run |
 | Top sign-off | SIGNOFF PASS | **OPEN, 29 passed, open: ir** (a 'tool:' row, own check below standing in); setup +18.6 ps, hold +4.0 ps over every mode and corner; DRC, LVS, electrical, rebuilt views and goals pass; 699.8 mW; `signoff run --release` FAIL, 30 passed, failed: ir (a release admits no open item) | closing run |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
-| Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (branch `utilization-62`, commit 3785dd7, 429.300 x 214.650 um, 61.7%) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (commit 2b0eea6, run U34): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
+| Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (branch `utilization-62`, 429.300 x 214.650 um, 61.7%) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (run U34): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
 | Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 55.0 ps, insertion 456.4 ps, no flop off the 396.5 ps target, banks 80.3 ps early (slow corner) | `make flat-timing` |
 | Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +16.8 ps, hold +23.4 ps; fast corner hold +4.7 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
