@@ -80,13 +80,37 @@ add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing [expr {$::env(TILE_ST
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
 
-# Reach the banks' M4 pins with M5 straps over each bank, joined to M8
+# Reach the banks' M4 pins through M5, M6 and M7 straps over each bank, joined to M8
 # Keep the bank grid 0.1 um inside the 2 um placement halo. At 2 um the core straps stopped short of
 # the first rail row outside the halo, which was then joined to M5 only at the ends of the bank band.
+# The drop analysis joins each M4 pin stripe of a bank at one node in the middle of the bank, so the
+# widest VDD strap stands on that centre line, where its V4 array takes the stripe's current in place.
+# The VSS straps flank it 0.72 um away. M6 straps lie under each M8 strap of their net, and M7 straps
+# over the outer M5 straps and in the channels between banks join them to M8, so that the current of
+# a bank enters along M6 and M7 at many points before it reaches the M5 straps.
+set bank_centre 3.04
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        set bank_bottom [expr {[[$inst getBBox] yMin] / $units}]
+        break
+    }
+}
+set bank_m6_vdd [expr {$core_bottom + $mesh_offset - $bank_bottom}]
+set bank_m6_vdd [expr {$bank_m6_vdd - $mesh_pitch / 2 * floor($bank_m6_vdd / ($mesh_pitch / 2))}]
+set bank_m6_vss [expr {fmod($bank_m6_vdd + $mesh_pitch / 4, $mesh_pitch / 2)}]
+puts [format "bank grid: M6 straps %.3f (VDD) and %.3f um (VSS) above each bank's lower edge" $bank_m6_vdd $bank_m6_vss]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.9 1.9 1.9 1.9}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.5
+add_pdn_stripe -grid banks -layer M5 -nets VDD -width 0.6 -pitch 10 -offset $bank_centre -number_of_straps 1
+add_pdn_stripe -grid banks -layer M5 -nets VDD -width 0.312 -pitch 2.88 -offset [expr {$bank_centre - 1.44}] -number_of_straps 2
+add_pdn_stripe -grid banks -layer M5 -nets VSS -width 0.312 -pitch 1.44 -offset [expr {$bank_centre - 2.16}] -number_of_straps 4
+add_pdn_stripe -grid banks -layer M6 -nets VDD -width 0.544 -pitch 5.4 -offset $bank_m6_vdd -number_of_straps 4
+add_pdn_stripe -grid banks -layer M6 -nets VSS -width 0.544 -pitch 5.4 -offset $bank_m6_vss -number_of_straps 4
+add_pdn_stripe -grid banks -layer M7 -nets VDD -width 0.544 -pitch 1.44 -offset [expr {$bank_centre - 1.44}] -number_of_straps 3
+add_pdn_stripe -grid banks -layer M7 -nets VSS -width 0.544 -pitch 4.32 -offset [expr {$bank_centre - 2.16}] -number_of_straps 2
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+add_pdn_connect -grid banks -layers {M5 M6} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 
