@@ -224,10 +224,28 @@ VDD and VSS enter on the M9 straps. The block's drop is checked for bump
 pads of 16 um on a 40 um pitch for each rail, the VSS pads in the VDD pads'
 columns and offset by half a pitch in y only, and the array centred on the
 die, so that both rails have a column 12 um from the east and the west edge.
-On this die that gives 55 VDD and 66 VSS pads over the M9 straps
-(``scripts/ir_drop.tcl``, feed points in ``signoff/resampler_feed.toml``,
-regenerated in commit 0a530d4). If your bumps stand otherwise, the drop
+Over the bank block the columns stand 20 um apart: one more column of both
+rails stands halfway between the two regular columns that flank the banks
+(x = 399.78 um). On this die that gives 60 VDD and 72 VSS pads over the M9
+straps (``scripts/ir_drop.tcl``, feed points in
+``signoff/resampler_feed.toml``). If your bumps stand otherwise, the drop
 figures no longer hold.
+
+The extra column is there because of the banks' power. At their Liberty
+power (7.2 mW each at the workload) the 40 banks draw about 0.41 A of the
+top's 1.0 A from a tenth of its area, and with pads 40 um apart the spread
+along the M8 and M9 straps to the middle bank column took 13.3 mV of the
+22.9 mV drop at g_bank[37] (``runs/2026-12-25-bank-supply.rst``). A grid
+inside the bank block alone brought the banks to 2.17% on VDD against the
+top's share of 1.7%. If the SRAMs that replace the banks draw the
+specification's 1.5 mW, the regular 40 um array is enough (0.82% on VDD
+and 0.99% on VSS in release 1.0's own check).
+
+Each bank has a grid of its own inside its keep-out: a 0.6 um VDD strap on
+M5 along the bank's centre line and two more 1.44 um to each side, four VSS
+straps of 0.312 um between them, M6 straps of 0.544 um under each M8 strap,
+and M7 straps of 0.544 um over the VDD straps and the two outer VSS straps.
+Every crossing of one net has a via array of 28 to 147 cuts.
 
 The tile abstract's M6 supply pins are cut into pieces one strap pitch
 (5.4 um) long, each holding one of the top's M7 straps of its net, so that
@@ -236,21 +254,11 @@ tile's own database keeps whole pins.
 
 The specification allows 2.5% of static drop for both levels together,
 shared as 1.7% for the top and 0.8% for the tile, with 1.5 mW for each bank.
-With this pad pattern, a copy of the drop analysis in the open router, with
-the banks at their Liberty power, read 4.24% on VSS against 6.56% with the
-earlier pattern (commit 6d22fa6), and 1.1 mV at the tile pins with the pins
-cut into pieces against 43.5 mV (commit 6b089bb). These are trials, not
-sign-off figures.
-
-In the closing run, the project's own check at the workload's activity,
-with each bank at the specification's 1.5 mW, reads 0.822% on VDD and
-0.986% on VSS at the top, 0.679% and 0.656% in the tile, and 1.501% and
-1.642% for both levels. The sign-off command counts each bank at its
-Liberty power, 7.2 mW at the workload, and reads 3.28% on VDD and 2.27% on
-VSS at the banks' own pin nodes, and at most 1.40% at a standard cell. The
-top's M5 straps stand every 2.7 um for each net. A bank that draws more than
-1.5 mW therefore takes the top over its share at the banks' pins: budget
-the real SRAM's power here before you take the drop figures as given.
+The sign-off command counts each bank at its Liberty power instead, and the
+top's grid is designed to that figure.
+With the bank grid and the extra column, sign-off's drop check reads 1.47%
+on VDD and 1.40% on VSS, both at the banks' own pin nodes (run S2 of
+``runs/2026-12-25-bank-supply.rst``).
 
 Port budgets and timing views
 -----------------------------
