@@ -219,6 +219,12 @@ doc/images/resampler_routed.png: $(TOP_DIR)/final.def flow/picture.tcl
 	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
 	$(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
 
+# Picture of one bank's supply grid in the routed top, committed beside the run records
+doc/images/bank_grid.png: $(TOP_DIR)/final.def scripts/supply_picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(TOP_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_AREA="398.5 2 409 23" TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
+	$(PICTURE_RUN) scripts/supply_picture.tcl > $(TOP_DIR)/logs/bank_grid_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/bank_grid_picture.log; exit 1; }
+
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 
@@ -337,6 +343,17 @@ ir-drop-workload:
 	test $$tile -eq 0 && test $$top -eq 0
 
 .PHONY: ir-drop-workload
+
+# Drop at banks split by segment, from the files of a sign-off run of the top's ir check:
+# make ir-split IR_SPLIT_RUN=FOLDER (the run's --out folder)
+IR_SPLIT_BANKS ?= g_bank[37].u_bank.u_ram g_bank[2].u_bank.u_ram
+ir-split:
+	@test -r $(IR_SPLIT_RUN)/ir/VDD.current.csv || { echo "ir split: FAIL (no sign-off drop files in '$(IR_SPLIT_RUN)')"; exit 1; }
+	ODB=$(IR_SPLIT_RUN)/layout/final.odb OUT=$(IR_SPLIT_RUN)/supply_shapes.txt $(PICTURE_RUN) scripts/supply_shapes.tcl
+	python3 scripts/ir_split.py --ir $(IR_SPLIT_RUN)/ir --shapes $(IR_SPLIT_RUN)/supply_shapes.txt --net VDD $(IR_SPLIT_BANKS)
+	python3 scripts/ir_split.py --ir $(IR_SPLIT_RUN)/ir --shapes $(IR_SPLIT_RUN)/supply_shapes.txt --net VSS $(IR_SPLIT_BANKS)
+
+.PHONY: ir-split
 
 # Supply feed points of the routed top for the sign-off configuration, from the drop check's pad model
 # The file is generated and committed, and make rewrites it whenever the routed top changes.
