@@ -349,3 +349,90 @@ run is in the README and in ``runs/``.
        buffer whose loads come within 10% of the slew limit is made BUFx12f
        and its nets routed again.
      - Top sign-off electrical check
+
+Bank supply
+-----------
+
+The bank block's supply was changed for release 1.1 (section Supply of the
+plan) and reviewed again, by a reviewer who got only the requirements and
+the changed plan and worked the cases below through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR39
+     - moderate
+     - The plan gave no drop for the new grid. Halving the pad column pitch
+       over the banks cuts the spread from the pads to about half (6.9 of
+       13.3 mV, in the reviewer's own model), which leaves about 5 mV of the
+       top's 11.9 mV for the bank's own grid, where release 1.0's took
+       9.6 mV.
+     - The plan states a margin of at least 1.5 mV on each rail at the
+       banks' pins. Sign-off's drop check reads 1.47% on VDD and 1.40% on
+       VSS with the new grid and pads.
+     - Top sign-off ir check (runs S2 and the closing run of release 1.1)
+   * - DR40
+     - moderate
+     - Only VDD has a strap on the bank's centre line, where the drop
+       analysis takes each stripe's current in. Each VSS stripe's 0.94 mA
+       crosses 0.56 um of 0.096 um M4 to the nearest VSS straps, 1.3 to
+       1.7 mV that VDD does not lose.
+     - None to the grid: VDD, 17 um from its nearest pad row at the outer
+       bank rows, was the rail with the larger spread. The plan now says
+       what VSS loses, and each rail is judged on its own.
+     - Top sign-off ir check, VSS item (run S2: 1.40%)
+   * - DR41
+     - moderate
+     - The pad pattern was not given fully enough to build: the x origin of
+       the columns, which columns are added, their phase in y, and the
+       20 um bump pitch inside every column, which over the bank block
+       becomes a 20 by 20 um grid. Staggering the rails in the added
+       column would cut the spread further.
+     - The integration notes give the pad centres of both rails, the added
+       column, the bump pitch and the current per pad. Staggering was not
+       taken: the regular pattern meets the share, and a staggered column
+       changes the feed of the rest of the die, which was not run.
+     - Integration notes, section Supply; signoff/resampler_feed.toml
+   * - DR42
+     - minor
+     - No via rule of the kit generates V4 arrays on 0.312 and 0.6 um M5 or
+       V5 arrays under 0.544 um M6; if the grid generator skipped those
+       crossings, a bank would be left unconnected.
+     - The generator builds the arrays from single cuts; the routed DEF has
+       V4 arrays of 5 and 10 cuts, V5 of 28 and 49, V6 of 49 and V7 of 147,
+       and sign-off's grid and DRC checks pass on them. A second row of V4
+       cuts was not taken.
+     - Top sign-off grid and drc checks (closing run of release 1.1)
+   * - DR43
+     - minor
+     - "Straps of 1.7 um every 2.7 um" reads as a pitch for each net, which
+       would overlap VDD and VSS.
+     - The plan says each net every 5.4 um, VDD and VSS 2.7 um apart.
+     - Plan, section Supply
+   * - DR44
+     - minor
+     - The pads beside the bank block were said to feed three times the
+       mean; the bank block's power density is 3.7 times the die's.
+     - The plan gives the current per pad instead: about 41 mA for each of
+       the ten VDD pads that flank the bank block, against a mean of 18 mA.
+     - Plan, section Supply
+   * - DR45
+     - minor
+     - A tile height of 21.9 um and a channel of 5.13 um do not add up to a
+       multiple of the 5.4 um strap pitch, on which the tiles' supply pins
+       rely.
+     - The plan gives the tile height as 21.87 um (81 rows), which with the
+       channel makes 27.0 um.
+     - Plan, section Floorplan
+   * - DR46
+     - minor
+     - The section cited a run record by its file name and called the
+       requirements the specification.
+     - It cites the record by its title and says the requirements.
+     - Plan, section Supply

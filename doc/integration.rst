@@ -225,17 +225,38 @@ pads of 16 um on a 40 um pitch for each rail, the VSS pads in the VDD pads'
 columns and offset by half a pitch in y only, and the array centred on the
 die, so that both rails have a column 12 um from the east and the west edge.
 Over the bank block the columns stand 20 um apart: one more column of both
-rails stands halfway between the two regular columns that flank the banks
-(x = 399.78 um). On this die that gives 60 VDD and 72 VSS pads over the M9
-straps (``scripts/ir_drop.tcl``, feed points in
-``signoff/resampler_feed.toml``). If your bumps stand otherwise, the drop
-figures no longer hold.
+rails stands halfway between the two regular columns that flank the banks.
+Every column holds a pad every 20 um, the rails in turn, so over the bank
+block the pads stand on a 20 by 20 um grid. The pad centres, from the die's
+lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Pads over M9 straps
+   * - VDD
+     - 19.78 + 40 i (i = 0 to 10), and 399.78
+     - 29.89 + 40 j (j = 0 to 4)
+     - 60
+   * - VSS
+     - 19.78 + 40 i (i = 0 to 10), and 399.78
+     - 9.89 + 40 j (j = 0 to 5)
+     - 72
+
+The feed points (``signoff/resampler_feed.toml``) are written by
+``scripts/ir_drop.tcl`` from the routed layout. If your bumps stand
+otherwise, the drop figures no longer hold.
 
 The extra column is there because of the banks' power. At their Liberty
 power (7.2 mW each at the workload) the 40 banks draw about 0.41 A of the
 top's 1.0 A from a tenth of its area, and with pads 40 um apart the spread
 along the M8 and M9 straps to the middle bank column took 13.3 mV of the
-22.9 mV drop at g_bank[37] (``runs/2026-12-25-bank-supply.rst``). A grid
+22.9 mV drop at g_bank[37] (``runs/2026-12-25-bank-supply.rst``). The ten
+VDD pads of the two columns that flank the banks had about 41 mA each of the
+banks' current to feed, against a mean of 18 mA over the die's 55 VDD pads. A grid
 inside the bank block alone brought the banks to 2.17% on VDD against the
 top's share of 1.7%. If the SRAMs that replace the banks draw the
 specification's 1.5 mW, the regular 40 um array is enough (0.82% on VDD

@@ -418,7 +418,7 @@ tiles keep 2 um at their west and east edges, where their pins are, and two
 rows (0.54 um) above and below, so that each plain channel holds 15 rows.
 
 The outline follows from the utilizations. The tile core is sized so that the
-tile's scan netlist fills 68% of it, which gives a die of 308.1 x 21.9 um. The
+tile's scan netlist fills 68% of it, which gives a die of 308.1 x 21.87 um. The
 top die (440.6 x 220.3 um) is sized so that the top's scan netlist fills 50%
 of what the tile column, the banks with their keep-outs and the channels
 leave (20,774 um2). This misses the 62% of the requirements: the top's cells
@@ -439,13 +439,60 @@ Before the clock trees are built, placement times the tiles' clock pins
 250 ps ahead of the registers (the tile's tree budget) and the banks' pins
 80 ps ahead, as the trees will deliver them.
 
-The top's supply grid has M1 and M2 rails along the rows, M5 straps every
-2.7 um (three more east of the banks), and M8 and M9 straps of 1.7 um every
-2.7 um, the widest that keeps the 1 um spacing of wide metal. Every tile M6
-supply pin lies under an M8 strap of its net, and M7 straps of 0.544 um
-every 2.7 um over each tile join the two. M5 straps over each bank reach its
-M4 supply pins. The supply enters on M9 at bump pads of 16 um, 40 um apart
-for each rail (DR12).
+Supply
+~~~~~~
+
+The top's supply grid has M1 and M2 rails along the rows, M5 straps of each
+net every 2.7 um (three more east of the banks), and M8 and M9 straps of
+1.7 um, each net every 5.4 um and VDD and VSS 2.7 um apart, the widest that
+keeps the 1 um spacing of wide metal. Every tile M6 supply pin lies under an
+M8 strap of its net, and M7 straps of 0.544 um, each net every 5.4 um, over
+each tile join the two. The supply enters on M9 at bump pads of 16 um, 40 um
+apart for each rail (DR12). The pads of both rails share the columns, VSS
+offset by 20 um in y, so each column has a pad every 20 um. Over the bank
+block one more column of both rails stands halfway between the two regular
+columns that flank it (DR41), so that the pads there stand on a 20 by
+20 um grid. The integration notes give the pad centres.
+
+The static drop limit of 2.5% (17.5 mV at the typical 0.7 V) is shared as
+1.7% for the top and 0.8% for the tile. The requirements' estimate of
+1.5 mW per SRAM macro puts the 40 banks at 86 mA. Sign-off counts each
+bank at its Liberty power instead, 7.2 mW at the workload, or 10.3 mA, so
+that the bank block draws about 0.41 A of the top's 1.0 A from a tenth of
+its area. The grid is designed to that figure, with a margin of at least
+1.5 mV (0.2%) on each rail at the banks' pins.
+
+The drop analysis takes a bank's current in at the middle of each of its
+eleven M4 pin stripes of each net, and the stripes are 0.096 um high
+(0.487 ohm a square), so each bank has a grid of its own inside its keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps over each bank
+     - Reason
+   * - M5
+     - VDD 0.6 um on the bank's centre line and 0.312 um 1.44 um to each
+       side, VSS 0.312 um 0.72 um and 2.16 um from the centre line
+     - the centre strap's V4 arrays (10 cuts) stand on the VDD stripes'
+       middles; the VSS stripes' current crosses 0.56 um of M4 (DR40)
+   * - M6
+     - 0.544 um under each M8 strap of its net
+     - spreads each M8 crossing's current across the bank
+   * - M7
+     - 0.544 um over the three VDD straps and the two outer VSS straps
+     - V7 arrays of 147 cuts to each M8 strap of the net
+
+Where straps of one net cross, via arrays of 28 to 147 cuts join them, in
+place of release 1.0's stacks of six cuts from each M5 strap to M8. At
+10.3 mA, release 1.0's bank grid alone took 9.6 mV, and the spread from pads
+40 um apart along M8 and M9 to the middle bank column took 13.3 mV (run
+record "Bank supply at the banks' Liberty power"). The spread around a pad grows with
+its current, and the ten VDD pads that flank the bank block have the
+banks' 0.41 A to feed besides their share of the rest, about 41 mA each
+against a mean of 18 mA, so the pad columns over the bank block stand at
+half the pitch.
 
 Clocks, resets and modes
 ------------------------

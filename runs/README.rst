@@ -489,3 +489,33 @@ columns stay empty until a level is routed.
      - 63,489 to 174,252, stopped
      - -
      - 61.7% at floorplan
+   * - S0, release 1.0's top rebuilt, sign-off's drop check alone
+     - resampler
+     - detailed routing, sign-off ir
+     - +22.4 routed, final
+     - 0
+     - +1.5 fast
+     - 0
+     - 0
+     - -
+     - 51.0% at floorplan; drop 3.28% VDD, 2.27% VSS at g_bank[37]
+   * - S1, a grid of M5, M6 and M7 straps over each bank, top
+     - resampler
+     - detailed routing, sign-off ir
+     - -89.2 global route; +11.3 routed, final
+     - 0
+     - +3.8 global route; +1.8 fast
+     - 0
+     - 0
+     - 95,112 after the hold round
+     - 51.0% at floorplan; drop 2.17% VDD at g_bank[37], 1.82% VSS at g_bank[12]
+   * - S2, S1's layout with pad columns 20 um apart over the bank block
+     - resampler
+     - sign-off ir
+     - as S1
+     - 0
+     - as S1
+     - 0
+     - 0
+     - 95,112
+     - 51.0% at floorplan; drop 1.47% VDD at g_bank[38], 1.40% VSS at g_bank[13]
