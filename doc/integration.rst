@@ -98,7 +98,7 @@ counted from y 218.700 um down, each slice 5.4405 um tall.
      - M5
    * - South
      - scan_out[16:0], each below the last register of its chain
-     - x 1.9 to 430.3 um
+     - x 1.9 to 430.0 um
      - M5
 
 ahb_hclk stands at x 13.932 um and core_rst_n at x 30.876 um. The DEF has
