@@ -11,7 +11,8 @@ its south. The ports and registers are specified in the PASTORALE-TRS
 interface document, and the function, floorplan and clocking in the
 PASTORALE-TRS resampler specification.
 
-Figures are from the closing layout, built from commit c1442fb, and are read
+Figures are from the closing layout of release 1.1, built from commit
+dd60cd5, and are read
 from its final DEF, the hand-off abstracts and the runs named in each
 section. Figures of an earlier layout say so. The hand-off views are
 committed in ``handoff/``: for each level a LEF abstract, Liberty views at
@@ -142,30 +143,30 @@ interface and of the equalizer that talk to the block to that arrival:
      - Slow corner
      - Limit
    * - Mean arrival at the registers of both levels (the target)
-     - 396.5
+     - 398.1
      -
    * - Top registers (15,689 pins)
-     - 375.4 to 425.7
+     - 364.8 to 409.7
      -
    * - Tile registers (27,600 pins)
-     - 370.7 to 410.4
+     - 383.8 to 421.1
      -
    * - Tile clock pins
-     - 177.9 to 196.6
+     - 191.6 to 207.3
      -
    * - Banks (80 clock pins), ahead of the target
-     - 80.3 earlier (305.4 to 333.1)
+     - 82.4 earlier (304.2 to 327.4)
      - about 80 planned
    * - Skew across both levels
-     - 55.0
+     - 56.3
      - 120
    * - Largest insertion
-     - 456.4
+     - 451.7
      - 650
 
 These are the figures of ``make flat-timing`` (``scripts/flat_timing.tcl``)
-at the slow corner in functional mode in the closing run
-(``runs/2026-12-25-closing.rst``), which also gives the fast corner and
+at the slow corner in functional mode in the closing run of release 1.1
+(``runs/2026-12-25-release-1.1.rst``), which also gives the fast corner and
 scan shift. No register is off the target. Arrivals are midway between the
 early and late values. ahb_hclk reached its registers after 69 to 88 ps at
 the slow corner in the clock-tree stage of run L2 (commit d3dcde6) and has
@@ -278,8 +279,11 @@ shared as 1.7% for the top and 0.8% for the tile, with 1.5 mW for each bank.
 The sign-off command counts each bank at its Liberty power instead, and the
 top's grid is designed to that figure.
 With the bank grid and the extra column, sign-off's drop check reads 1.47%
-on VDD and 1.40% on VSS, both at the banks' own pin nodes (run S2 of
-``runs/2026-12-25-bank-supply.rst``).
+on VDD and 1.40% on VSS, both at the banks' own pin nodes, in the closing
+run of release 1.1 (``runs/2026-12-25-release-1.1.rst``). The project's own
+check at the workload's activity, with each bank at the specification's
+1.5 mW, reads 0.984% on VDD and 0.792% on VSS at the top, 0.679% and
+0.656% in the tile, and 1.662% and 1.448% for both levels.
 
 Port budgets and timing views
 -----------------------------
@@ -342,7 +346,7 @@ held-low scan_en, which ``make scan-input-proof`` shows on both final
 netlists. Their hold stays timed, and scan shift times them at its own
 period. Flat timing, where the tiles' pins are hierarchical, drops the same paths
 through them. The sign-off command's timing figures and the flat timing of
-the closing layout are in the closing run record.
+the closing layout are in the release record.
 
 Scan
 ----
@@ -381,7 +385,7 @@ Power and latency
 -----------------
 
 Standard-cell power at TT and 25 C on the routed netlists of the closing
-run (commit c1442fb), from ``make power-ratios`` in that run; the run record
+run of release 1.1 (commit dd60cd5), from ``make power-ratios`` in that run; the run record
 *Power ratios on the routed netlists* describes the method, on an earlier
 layout:
 
@@ -394,22 +398,22 @@ layout:
      - Ratio to full load
      - Limit
    * - Full, 40 lanes at 36 GBd
-     - 433.37 mW
-     - 297.25 mW
+     - 431.78 mW
+     - 297.30 mW
      -
      -
    * - Partial, 30 of 40 lanes at 27 GBd
-     - 339.99 mW
-     - 297.56 mW
-     - 78.45%
+     - 338.69 mW
+     - 297.60 mW
+     - 78.44%
      - 82%
    * - Idle, adc_valid low
-     - 4.49 mW
+     - 4.33 mW
      - 5.16 mW
-     - 1.04%
+     - 1.00%
      - 14%
 
-The sign-off command's own reading of the closing layout's top is 699.8 mW. Bank figures come
+The sign-off command's own reading of the closing layout's top is 698.2 mW. Bank figures come
 from the Liberty of a stand-in macro and will change with the real one.
 
 The latency from an ADC word to the first equalizer word that holds its
@@ -422,6 +426,7 @@ gives the measurement in full (16 to 17 cycles at three steps, commit
 Open items
 ----------
 
-The block is not signed off. Every miss stands with its figure in
+Release 1.1 is signed off by the sign-off command at both levels. The
+project's own misses stand with their figures in
 ``signoff/pending``, which is revised as the closing run is recorded, and
 the README gives the state of each target.

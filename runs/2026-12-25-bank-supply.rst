@@ -13,8 +13,13 @@ Where the drop was
 
 Run S0 is release 1.0's top, rebuilt from the main line before this work,
 with ``signoff run signoff/resampler.toml --only ir`` into a folder of its
-own; its drop matches release 1.0's sign-off (3.28% and 2.27%) within
-0.03 mV, the power check's own simulation of the workload aside.
+own. Sign-off takes a hardened block's power from that block's own
+sign-off run, and the build folders of S0 to S2 held none of the tile, so
+these three runs counted the tiles at no power: the top's power read about
+400 mW in place of 700. The banks' nodes hardly see the tiles' current,
+which enters through the tile column: S0 read 22.93 mV at g_bank[37] on
+VDD against 22.94 mV in release 1.0's sign-off with the tiles at 37.3 mW
+each, and 15.92 mV on VSS in both. The closing run counts the tiles.
 ``make ir-split IR_SPLIT_RUN=FOLDER`` gives the table below.
 ``scripts/ir_split.py`` reads sign-off's current and voltage files and the
 supply shapes of the same database (``scripts/supply_shapes.tcl``). The
@@ -162,10 +167,35 @@ Both rails are within the top's 1.7%, and the own check with the banks at
 7.2 mW read 1.538% on VDD and 1.299% on VSS at the top, and 2.217% and
 1.955% for both levels.
 
+Closing run
+-----------
+
+The closing run of release 1.1 (``runs/2026-12-25-release-1.1.rst``) built
+S1's layout again from a clean checkout, byte for byte (the same final DEF
+and GDS), and the sign-off command passed every check of both levels. Its
+drop check, with the tiles at their own run's power, read what S2 read:
+1.47% on VDD at g_bank[38] and 1.40% on VSS at g_bank[13].
+
+.. figure:: ../doc/images/bank_grid_release_1_0.png
+
+   Release 1.0's supply over g_bank[37], M4 to M7: four 0.12 um M5 straps of
+   each net and stacks of six cuts to M8.
+
+.. figure:: ../doc/images/bank_grid.png
+
+   Release 1.1's supply over g_bank[37]: the 0.6 um VDD strap on the centre
+   line, M6 straps under the M8 straps and M7 straps over the outer M5
+   straps (``make doc/images/bank_grid.png``; release 1.0's picture is the
+   same script on release 1.0's final DEF).
+
 Not run or checked
 ------------------
 
-S1 and S2 went through sign-off's ir check alone; the other checks of the
-new layout are in the closing run. S0's split covers the bank's own grid
+S1 and S2 went through sign-off's ir check alone, with the tiles at no
+power; a whole sign-off run of the top on the same layout (also without the
+tile's run) passed every check but levels, which wants the tile's own run,
+and record, whose power figure the missing tile power moved. The own drop
+check ran on each run's routed database, not before routing, since the flow
+reaches routing in about four minutes. No other supply design was routed. S0's split covers the bank's own grid
 only; the share of the mesh was not split by layer, because the mesh
 carries every load's current.

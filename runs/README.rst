@@ -519,3 +519,23 @@ columns stay empty until a level is routed.
      - 0
      - 95,112
      - 51.0% at floorplan; drop 1.47% VDD at g_bank[38], 1.40% VSS at g_bank[13]
+   * - Closing run of release 1.1 (commit dd60cd5), tile
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +22.2 routed; sign-off +25.3
+     - 0
+     - sign-off +5.0
+     - 0
+     - 0
+     - 32,898 routed
+     - 68.0% at floorplan
+   * - Closing run of release 1.1 (commit dd60cd5), top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +11.3 routed, final; sign-off +11.3
+     - 0
+     - +1.8 fast; sign-off +6.3
+     - 0
+     - 0
+     - 95,112 after the hold round
+     - 51.0% at floorplan; sign-off drop 1.47% VDD, 1.40% VSS

@@ -12,45 +12,43 @@ and the AHB-Lite registers. The sizing parameter LANES_PER_TILE is 5 (see
 
 ![Routed top](doc/images/resampler_routed.png)
 
-The picture is the routed top (tiles in the middle column, banks in the east
-band, ADC pins west, equalizer pins east), drawn by `flow/picture.tcl` from
-its final DEF.
+The picture is the routed top of release 1.1 (tiles in the middle column,
+banks in the east band, ADC pins west, equalizer pins east), drawn by
+`flow/picture.tcl` from its final DEF.
 
 ## Status
 
-The design is **not signed off**: the top ends SIGNOFF OPEN on its static
-drop alone, which stands in `signoff/pending` as a row that starts with
-'tool:', with the project's own check standing in. Both levels are routed
-to GDS at full size with no router violation and no unrouted net. The
-closing run is `make signoff SIGNOFF_RECORD=--record` from a clean checkout
-of commit c1442fb with an empty build folder (`runs/2026-12-25-closing.rst`).
-In it the tile passes the sign-off command in full (SIGNOFF PASS
-resampler_tile, 28 passed), and the top ends with SIGNOFF OPEN, 29 passed,
-open: ir. Every other check of the top passes: timing, DRC, LVS,
-electrical, rebuilt views and goals among them.
+Release 1.1 passes the sign-off command at both levels: **SIGNOFF PASS**
+for the tile and for the top. Its closing run is `make signoff SIGNOFF_RECORD=--record` from a clean checkout
+of commit dd60cd5 with an empty build folder: SIGNOFF PASS resampler_tile
+(28 passed) and SIGNOFF PASS resampler (30 passed), with timing in every
+mode and corner, DRC, LVS, electrical, the static drop, rebuilt views and
+goals among the passed checks. `signoff run --release` on the same build,
+at commit 00032ab (the closing run's record): SIGNOFF PASS for
+resampler_tile (29 passed) and for resampler (31 passed). Both
+levels are routed to GDS at full size with no router violation and no
+unrouted net (`runs/2026-12-25-release-1.1.rst`).
 
-The drop check of the sign-off command counts each bank at its Liberty
-power, 7.2 mW at the workload, where the specification's drop estimate
-takes 1.5 mW for each SRAM macro. At that power only the banks' own pin
-nodes stand over the top's share of 1.7% (3.28% on VDD, 2.27% on VSS at
-g_bank[37]); no standard cell does (worst 1.40% and 1.38%). The project's
-own check at the workload's activity with each bank at 1.5 mW stands in
-and passes (`make ir-drop-workload`: top 0.822% and 0.986%, both levels
-1.501% and 1.642%). The top's utilization of 51% against 62% is listed
-after eight attempts, and so is the tile's drop at the timer's default
-activity. The best top at 62% in a 2:1 outline, on the branch
-`utilization-62` (never merged, and since lost, so its flows are not kept), went through `make signoff` from a clean
-checkout: the tile passes, and the top passes timing, DRC and LVS but fails
-the electrical check at two clock gates' test enables, and the own drop
-check that stands in for sign-off's reads 0.961% in the tile against 0.8%.
-Attempt 8 mends both, but its new tile gave the top
-a new draw that misses setup by 198.6 ps, and no placement change closed it:
-at 62% the rotator strip between the tiles and the banks is 18.4 um wide and
-its vertical tracks are the most used on the die
-(`runs/2026-12-25-utilization-62.rst`); release 1.0 stays the main line. The RTL is frozen at commit 777607e
-(`runs/2026-12-23-rtl-freeze.rst`).
+Release 1.1 is release 1.0's frozen RTL and floorplan with a new supply for
+the bank block. Sign-off counts each bank at its Liberty power, 7.2 mW at
+the workload, where the requirements' drop estimate takes 1.5 mW for each
+SRAM macro, and release 1.0 read 3.28% on VDD and 2.27% on VSS at the
+banks' pins against the top's share of 1.7%. Each bank now has a grid of
+M5, M6 and M7 straps around a VDD strap on its centre line, and the bump
+pads over the bank block stand in columns 20 um apart; the integration
+notes give the pad centres. Sign-off reads 1.47% on VDD and 1.40% on VSS
+(`runs/2026-12-25-bank-supply.rst`).
 
-Figures are from the closing run unless a row says otherwise. Which tool
+Still open, as listed misses in `signoff/pending`: the top's utilization of
+51% against the specification's 62%, after eight attempts at 62%
+(`runs/2026-12-25-utilization-62.rst`), and the tile's own drop at the
+timer's default activity, where it passes at the workload's. The
+requirements count a design signed off when one clean run gives SIGNOFF
+PASS at every level and the project's own checks pass, so with these two
+misses the design is not yet signed off in full. The RTL is
+frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`).
+
+Figures are from the closing run of release 1.1 unless a row says otherwise. Which tool
 runs each step is in `tools/README.rst`.
 
 | Target | Limit | Measured | Run |
@@ -60,29 +58,27 @@ runs each step is in `tools/README.rst`.
 | Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
-| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run |
-| Top sign-off | SIGNOFF PASS | **OPEN, 29 passed, open: ir** (a 'tool:' row, own check below standing in); setup +18.6 ps, hold +4.0 ps over every mode and corner; DRC, LVS, electrical, rebuilt views and goals pass; 699.8 mW; `signoff run --release` FAIL, 30 passed, failed: ir (a release admits no open item) | closing run |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run of release 1.1 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks; setup +11.3 ps, hold +6.3 ps over every mode and corner; DRC, LVS, electrical, drop, rebuilt views and goals pass; 698.2 mW; `signoff run --release` PASS, 31 checks | closing run of release 1.1 |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
 | Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (branch `utilization-62`, 429.300 x 214.650 um, 61.7%) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (run U34): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 55.0 ps, insertion 456.4 ps, no flop off the 396.5 ps target, banks 80.3 ps early (slow corner) | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +16.8 ps, hold +23.4 ps; fast corner hold +4.7 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
-| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | own check at the workload's activity, banks at 1.5 mW: tile 0.679% VDD and 0.656% VSS, top 0.822% and 0.986%, both levels 1.501% and 1.642% (pass, standing in for sign-off's check); **at the timer's default activity tile 2.138% and 1.642%, both levels 2.981% and 2.663% (open)**, top 0.843% and 1.022%; **sign-off 3.28% VDD and 2.27% VSS at g_bank[37]'s pins, banks at their Liberty 7.2 mW (open, 'tool:' row)**, no standard cell over 1.7% (worst 1.40%) | `make ir-drop-workload`, `make ir-drop`, top sign-off |
-| Idle and partial-load power | 14% and 82% | idle 1.04%, partial 78.45% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 17.32% SLVT on the routed databases | `make layout-shares` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 56.3 ps, insertion 451.7 ps, no flop off the 398.1 ps target, banks 82.4 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +11.7 ps, hold +26.4 ps; fast corner hold +4.8 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | sign-off, banks at their Liberty 7.2 mW: top 1.47% VDD and 1.40% VSS, both at banks' pins; tile 0.53%; own check at the workload's activity, banks at 1.5 mW: tile 0.679% VDD and 0.656% VSS, top 0.984% and 0.792%, both levels 1.662% and 1.448%; **at the timer's default activity tile 2.138% and 1.642%, both levels 3.118% and 2.571% (open)**, top 0.980% and 0.929% | top and tile sign-off, `make ir-drop-workload`, `make ir-drop` |
+| Idle and partial-load power | 14% and 82% | idle 1.00%, partial 78.44% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 16.82% SLVT on the routed databases | `make layout-shares` |
 | Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
 | Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
 | Global routing | no overflow | 0 at both levels | route stages, `runs/2026-12-24-route-overflow.rst` |
 
-What is open: the top's static drop in sign-off, where each bank counts at
-its Liberty power ('tool:' row; the own check at the specification's 1.5 mW
-per bank passes); the tile's own drop at the timer's default activity, where
-it passes at the workload's; and the top's utilization, planned at 51%
+What is open: the tile's own drop at the timer's default activity, where
+it passes at the workload's, and the top's utilization, planned at 51%
 against 62%, after eight attempts at 62%: the one that came nearest, in a
 2:1 outline, fails the electrical check at two test-enable pins and the
 tile's share of the drop at the workload, and the one that mends both misses
-setup. How the drop was
-brought down is in `runs/2026-12-24-top-drop.rst`, the cell growth in
+setup. How the drop was brought down is in `runs/2026-12-24-top-drop.rst`
+and `runs/2026-12-25-bank-supply.rst`, the cell growth in
 `runs/2026-12-24-cell-growth.rst`, and the integration notes for the engineer
 who places the block are in `doc/integration.rst`.
 
@@ -98,7 +94,21 @@ are committed in `handoff/`, and sign-off holds them equal to a fresh build;
 parasitics stay build products, listed with their SHA-256, commit and
 generating step in `build/handoff/manifest.tsv`. The top GDS holds the tile
 layouts and empty bank cells, since the kit ships no layout for
-fakeregfile_32x46. The release record is `runs/2026-12-25-release-1.0.rst`.
+fakeregfile_32x46. The release records are `runs/2026-12-25-release-1.1.rst`
+and, for release 1.0, `runs/2026-12-25-release-1.0.rst`.
+
+## Release 1.1
+
+Release 1.1 is commit 00032ab, which records the figures of the closing run
+of commit dd60cd5 (the commits between change no input of the flow), with
+the records of the commits after it (`runs/2026-12-25-release-1.1.rst`).
+`make signoff` from a clean checkout: SIGNOFF PASS for resampler_tile (28
+passed) and for resampler (30 passed). `signoff run --release`:
+SIGNOFF PASS for resampler_tile (29 passed) and for resampler (31 passed).
+CI (`.ci/run`) passed in a clean clone of commit 00032ab with an empty
+HOME. Release 1.1 has release 1.0's
+RTL, floorplan and tile; the top's bank grid, its bump pads over the bank
+block and, through them, its placement and routing differ.
 
 ## Release 1.0
 
@@ -117,7 +127,7 @@ empty HOME.
 | Level | Estimate | Synthesis | Placed | Routed |
 |---|---|---|---|---|
 | Tile, each | 35,000 | 28,571 | 31,701 | 32,898 |
-| Top | 30,000 | 61,084 | 83,102 | 97,908 |
+| Top | 30,000 | 61,084 | 83,221 | 95,112 |
 
 Counts are cells without macros, fill and taps, at LANES_PER_TILE 5: at
 synthesis from `make cell-groups`, placed and routed from the stage logs of
@@ -138,6 +148,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
 | `make place`, `make top-final`, `make tile-final` | the flow up to placement, or to the GDS of a level |
 | `make flat-timing`, `make ir-drop`, `make ir-drop-workload`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases (`make ir-drop-workload` needs the activity that `make power-ratios` writes) |
+| `make ir-split IR_SPLIT_RUN=FOLDER` | the drop at two banks split by segment, from a sign-off run's drop files |
 | `make operand-hold`, `make scan-input-proof`, `make handoff`, `make handoff-check` | the operand hold test, the structural proof behind the functional exception on the tiles' scan inputs, and the hand-off views and their checks |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
 | `python3 tests/test_model.py` | the reference model's tests |
