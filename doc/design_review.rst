@@ -354,8 +354,8 @@ Bank supply
 -----------
 
 The bank block's supply was changed for release 1.1 (section Supply of the
-plan) and reviewed again, by a reviewer who got only the requirements and
-the changed plan and worked the cases below through it.
+plan), and the change was reviewed again from the requirements and the
+changed plan alone, by working the cases below through it.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ the changed plan and worked the cases below through it.
      - moderate
      - The plan gave no drop for the new grid. Halving the pad column pitch
        over the banks cuts the spread from the pads to about half (6.9 of
-       13.3 mV, in the reviewer's own model), which leaves about 5 mV of the
+       13.3 mV, in a spreading model of the review), which leaves about 5 mV of the
        top's 11.9 mV for the bank's own grid, where release 1.0's took
        9.6 mV.
      - The plan states a margin of at least 1.5 mV on each rail at the
