@@ -372,6 +372,22 @@ power-ratios:
 
 .PHONY: power-ratios
 
+# Full-load standard-cell power by level and cell class, on the netlists and activity of the power
+# ratios' workload run: make power-ratios first
+POWER_CLASSES_DIR := build/power/classes
+power-classes:
+	@test -r build/power/workload/pins.saif || { echo "power classes: FAIL (no workload activity; make power-ratios writes it)"; exit 1; }
+	@mkdir -p $(POWER_CLASSES_DIR)
+	LIB_FILES="$(TYPICAL_LIBS) $(BANK_LIB)" TOP_NETLIST=$(TOP_FINAL_DIR)/final.v TILE_NETLIST=$(TILE_FINAL_DIR)/final.v \
+	TOP_SPEF=$(TOP_FINAL_DIR)/final.spef TILE_SPEF=$(TILE_FINAL_DIR)/final.spef SDC_FILE=constraints/resampler.sdc \
+	ACTIVITY_FILE=build/power/workload/pins.saif OUT_DIR=$(POWER_CLASSES_DIR) OUT_FILE=$(POWER_CLASSES_DIR)/cells.tsv \
+	$(PNR_RUN) scripts/power_cells.tcl > $(POWER_CLASSES_DIR)/cells.log 2>&1 || { tail -20 $(POWER_CLASSES_DIR)/cells.log; exit 1; }
+	python3 scripts/power_classes.py --power $(POWER_CLASSES_DIR)/cells.tsv --top $(TOP_FINAL_DIR)/final.v \
+	--tile $(TILE_FINAL_DIR)/final.v --lef $(CELL_LEFS) $(BANK_LEF) $(TILE_FINAL_DIR)/resampler_tile.lef \
+	--delay-cell $(PORT_DELAY_CELL) | tee $(POWER_CLASSES_DIR)/classes.txt
+
+.PHONY: power-classes
+
 # Checks
 
 FLOORPLAN_CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLOW_DIR=$(CURDIR)/flow

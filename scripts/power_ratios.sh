@@ -8,7 +8,8 @@ usage() {
     cat <<'EOF'
 usage: scripts/power_ratios.sh --placed [options]
        scripts/power_ratios.sh --top NETLIST --tile NETLIST [--top-spef SPEF] [--tile-spef SPEF] [options]
-options: --out DIR (default build/power), --seed N, --reuse (keep activity already simulated in DIR)
+options: --out DIR (default build/power), --seed N, --reuse (keep activity already simulated in DIR),
+         --workload-only (the workload run alone, for its power; no ratio is judged)
 EOF
 }
 
@@ -26,6 +27,7 @@ placed=0
 out=build/power
 seed=1
 reuse=0
+runs="workload partial idle"
 while [ $# -gt 0 ]; do
     case "$1" in
         --placed) placed=1 ;;
@@ -36,6 +38,7 @@ while [ $# -gt 0 ]; do
         --out) out=$2; shift ;;
         --seed) seed=$2; shift ;;
         --reuse) reuse=1 ;;
+        --workload-only) runs=workload ;;
         -h|--help) usage; exit 0 ;;
         *) usage; fail "unknown argument $1" ;;
     esac
@@ -108,7 +111,7 @@ bench_sources="tb/resampler_ref_pkg.sv tb/resampler_tb.sv tests/power/power_harn
 } | tr ' ' '\n' > "$out/netlist.f"
 
 scope=power_harness/bench/dut
-for run in workload partial idle; do
+for run in $runs; do
     mkdir -p "$out/$run"
     activity=$out/$run/activity.saif
 
@@ -153,4 +156,8 @@ for run in workload partial idle; do
 done
 
 # Report the figures and the verdict
+if [ "$runs" = workload ]; then
+    echo "POWER workload run alone: no ratio judged"
+    exit 0
+fi
 python3 tests/power/ratios.py "$out"
