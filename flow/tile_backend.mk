@@ -23,7 +23,7 @@ $(TILE_BE_DIR)/stitch.odb: $(TILE_BE_DIR)/stamps/stitch
 
 # Clock tree at the slow corner, hold at the fast one, then setup again at the slow one
 # Each corner runs in a session of its own, so that no view mixes the two.
-$(TILE_BE_DIR)/stamps/tree: $(TILE_BE_DIR)/stitch.odb flow/resampler_tile/cts.tcl flow/port_buffers.tcl $(TILE_STAGE_INPUTS) FORCE
+$(TILE_BE_DIR)/stamps/tree: $(TILE_BE_DIR)/stitch.odb flow/resampler_tile/cts.tcl flow/gate_leaves.tcl flow/port_buffers.tcl $(TILE_STAGE_INPUTS) FORCE
 	$(call stamp,tree)
 
 $(TILE_BE_DIR)/tree.odb: $(TILE_BE_DIR)/stamps/tree

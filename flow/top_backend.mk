@@ -19,7 +19,7 @@ $(BANK_TREE_LIB): $(BANK_LIB) flow/bank_tree_view.py
 
 # Clock trees at the slow corner, hold at the fast one, then setup again at the slow one
 # Each corner runs in a session of its own, with the tile's view of that corner.
-$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl flow/port_buffers.tcl $(BANK_TREE_LIB) $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/tree: $(TOP_DIR)/stitch.odb flow/resampler/cts.tcl flow/gate_leaves.tcl flow/port_buffers.tcl $(BANK_TREE_LIB) $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,tree)
 
 $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree

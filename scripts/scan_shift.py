@@ -220,13 +220,16 @@ def write_models(work, netlists):
                 handle.write(text)
             files.append(path)
 
-    # Take the clock gate model for every flavor
+    # Take the clock gate model for every flavor, and for every larger gate that the layout uses
+    # The layout makes some gates ICGx4 or ICGx5, which differ from ICGx2 in drive alone.
     with open(os.path.join(ROOT, "rtl", "sim", "ICGx2_ASAP7_75t_L.sv")) as handle:
         gate = handle.read()
-    for flavor in flavors:
-        path = os.path.join(work, f"clock_gate_{flavor}.sv")
+    gate_cells = {f"ICGx2_ASAP7_75t_{flavor}" for flavor in flavors}
+    gate_cells.update(cell for cell in used if re.match(r"ICGx\w+_ASAP7_75t_\w+$", cell))
+    for cell in sorted(gate_cells):
+        path = os.path.join(work, f"clock_gate_{cell}.sv")
         with open(path, "w") as handle:
-            handle.write(gate.replace("ICGx2_ASAP7_75t_L", f"ICGx2_ASAP7_75t_{flavor}"))
+            handle.write(gate.replace("ICGx2_ASAP7_75t_L", cell))
         files.append(path)
     files.append(os.path.join(ROOT, "tests", "scan", "scan_flops.sv"))
 

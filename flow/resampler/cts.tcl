@@ -75,6 +75,14 @@ switch $step {
             -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
             -max_slew 45 -max_skew 40
         set_propagated_clock [all_clocks]
+
+        # Let the clock gates drive their registers where these stand close by, and size the leaf
+        # buffers that remain for their load (flow/gate_leaves.tcl)
+        source $::env(FLOW_DIR)/gate_leaves.tcl
+        drive_registers_from_gates 20 {20 x4 40 x5}
+        detailed_placement
+        estimate_parasitics -placement
+        size_leaf_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} 45
         detailed_placement
         estimate_parasitics -placement
         report_clock_latency

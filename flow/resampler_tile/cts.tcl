@@ -28,6 +28,11 @@ switch $step {
             -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
             -max_slew 45 -max_skew 30
         set_propagated_clock [all_clocks]
+
+        # Let the clock gates drive their registers where these stand close by (flow/gate_leaves.tcl)
+        # Resizing the leaf buffers that remain cost more hold and setup cells than it saved here.
+        source $::env(FLOW_DIR)/gate_leaves.tcl
+        drive_registers_from_gates 20 {20 x4 40 x5}
         detailed_placement
         estimate_parasitics -placement
         report_clock_latency
