@@ -29,6 +29,9 @@ $(TOP_DIR)/tree.odb: $(TOP_DIR)/stamps/tree
 # their ports, since their hold from the mean clock arrival took five buffers for each ADC register.
 PORT_DELAY_CELL := HB4xp67_ASAP7_75t_L
 PORT_DELAY_PORTS := adc_xi* adc_xq* adc_yi* adc_yq* timing_correction* eq_data* eq_valid eq_overflow
+# The ADC samples and the timing correction take a second delay cell, whose delay their port
+# registers' hold still needed after the first.
+PORT_DELAY_DOUBLE_PORTS := adc_xi* adc_xq* adc_yi* adc_yq* timing_correction*
 
 # The hold repairs run at the fast corner with the slow corner's setup in the same session, so that
 # they put their buffers where setup has room. Blind to it, the hold round of the layout with M5
@@ -38,10 +41,10 @@ PORT_DELAY_PORTS := adc_xi* adc_xq* adc_yi* adc_yq* timing_correction* eq_data* 
 TOP_HOLD_SETUP_ENV = SETUP_LIB_FILES="$(SLOW_LIBS)" SETUP_MACRO_LIBS="$(CURDIR)/$(TILE_DIR)/resampler_tile_slow.lib $(BANK_LIB)"
 
 $(TOP_DIR)/stamps/hold: $(TOP_DIR)/tree.odb $(TILE_VIEW_DIR)/resampler_tile_fast.lib flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(call stamp,hold $(PORT_DELAY_CELL) $(PORT_DELAY_PORTS) $(TOP_HOLD_SETUP_ENV))
+	$(call stamp,hold $(PORT_DELAY_CELL) $(PORT_DELAY_PORTS) / $(PORT_DELAY_DOUBLE_PORTS) $(TOP_HOLD_SETUP_ENV))
 
 $(TOP_DIR)/hold.odb: $(TOP_DIR)/stamps/hold
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) $(TOP_HOLD_SETUP_ENV) CTS_STEP=hold PORT_DELAY_CELL=$(PORT_DELAY_CELL) PORT_DELAY_PORTS="$(PORT_DELAY_PORTS)")
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,hold,$(TOP_DIR)/tree.odb,$(TOP_FAST_ENV) $(TOP_HOLD_SETUP_ENV) CTS_STEP=hold PORT_DELAY_CELL=$(PORT_DELAY_CELL) PORT_DELAY_PORTS="$(PORT_DELAY_PORTS)" PORT_DELAY_DOUBLE_PORTS="$(PORT_DELAY_DOUBLE_PORTS)")
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/hold.odb flow/resampler/cts.tcl $(TOP_STAGE_INPUTS) FORCE
 	$(call stamp,setup)

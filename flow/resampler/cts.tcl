@@ -143,6 +143,45 @@ switch $step {
         }
         puts "hold: $delayed port buffers made $::env(PORT_DELAY_CELL)"
 
+        # Give the ports in PORT_DELAY_DOUBLE_PORTS a second delay cell behind the first
+        # With one delay cell, hold repair put three or four buffers behind each ADC sample and
+        # timing correction port (4,507 hold buffers, 3.1 mW at full load, in the first routed top
+        # of release 1.2), where a second delay cell gives about the same delay for a fraction of the
+        # power. These paths keep some 300 ps of setup. The cells are held, as the first ones are.
+        set doubled 0
+        if {[info exists ::env(PORT_DELAY_DOUBLE_PORTS)] && $::env(PORT_DELAY_DOUBLE_PORTS) ne ""} {
+            foreach port [get_ports $::env(PORT_DELAY_DOUBLE_PORTS)] {
+                set net [[$block findBTerm [get_full_name $port]] getNet]
+                set first ""
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getInst] getMaster] eq $delay_master} {
+                        set first [$iterm getInst]
+                    }
+                }
+                if {$first eq ""} {
+                    error "hold: port [get_full_name $port] has no delay cell"
+                }
+                set delayed_net [[$first findITerm Y] getNet]
+                set second [odb::dbInst_create $block $delay_master "port_delay_[$delayed_net getId]"]
+                set second_net [odb::dbNet_create $block "port_delay_[$delayed_net getId]_net"]
+                foreach iterm [$delayed_net getITerms] {
+                    if {[$iterm getInst] ne $first} {
+                        $iterm disconnect
+                        $iterm connect $second_net
+                    }
+                }
+                [$second findITerm A] connect $delayed_net
+                [$second findITerm Y] connect $second_net
+                set box [$first getBBox]
+                $second setLocation [$box xMin] [$box yMin]
+                $second setPlacementStatus PLACED
+                $second setDoNotTouch 1
+                incr doubled
+            }
+            detailed_placement
+        }
+        puts "hold: $doubled ports given a second $::env(PORT_DELAY_CELL)"
+
         estimate_parasitics -placement
         report_worst_slack -min
         report_tns -min
