@@ -67,6 +67,16 @@ TOP_DIR := build/resampler
 TILE_STAGE_INPUTS := constraints/resampler_tile.sdc flow/load.tcl $(PNR_HOOKS)
 TOP_STAGE_INPUTS := constraints/resampler.sdc flow/load.tcl $(PNR_HOOKS) $(TILE_DIR)/resampler_tile_slow.lib
 
+# The top's netlist and placement are planned against a fixed view of the tile
+# Synthesis, floorplan, grid, scan swap, placement and stitch read the tile's slow view of release
+# 1.1, kept in flow/resampler/tile_plan_slow.lib, and the clock trees, hold, routing and every check
+# read the views of the tile as built. A new tile layout thus leaves the top's netlist and placement
+# as they are: with the built view there, the first tile of release 1.2 gave the top a new netlist and
+# placement whose detailed routing stalled at 325 violations at the tiles' window pins
+# (runs/2026-12-25-power-recovery.rst).
+TILE_PLAN_LIB := flow/resampler/tile_plan_slow.lib
+TOP_PLAN_STAGE_INPUTS := constraints/resampler.sdc flow/load.tcl $(PNR_HOOKS) $(TILE_PLAN_LIB)
+
 export PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_LEAK_PRICE SDC_HELPER_DIR TOP_CELL_AREA TILE_UTILIZATION TOP_UTILIZATION TILE_OUTLINE_TOP_UTILIZATION LANES_PER_TILE TILE_STRAP_OFFSET TILE_STRAP_PITCH
 export FLOW_DIR := $(CURDIR)/flow
 export SYNTH_THREADS
@@ -159,7 +169,7 @@ top-scan: $(TOP_DIR)/scan.odb
 top-place: $(TOP_DIR)/place.odb
 top-picture: $(TOP_DIR)/place.png
 
-TOP_MACRO_LIBS := $(TILE_DIR)/resampler_tile_slow.lib $(BANK_LIB)
+TOP_MACRO_LIBS := $(TILE_PLAN_LIB) $(BANK_LIB)
 
 $(TOP_DIR)/stamps/synth: $(RTL_FILES) constraints/resampler.sdc $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) FORCE
 	$(call stamp,$(SYNTH) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_LEAK_PRICE) $(SYNTH_THREADS))
@@ -175,39 +185,40 @@ $(TOP_DIR)/synth/resampler.v: $(TOP_DIR)/stamps/synth
 TOP_ENV = NETLIST=$(CURDIR)/$(TOP_DIR)/synth/resampler.v SDC_FILE=$(CURDIR)/constraints/resampler.sdc \
 	LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="$(addprefix $(CURDIR)/,$(TILE_DIR)/resampler_tile_slow.lib) $(BANK_LIB)" \
 	MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" SCAN_EXCLUDE="*_sync.meta* *_sync.q*"
+TOP_PLAN_ENV = $(subst $(CURDIR)/$(TILE_DIR)/resampler_tile_slow.lib,$(CURDIR)/$(TILE_PLAN_LIB),$(TOP_ENV))
 
-$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
 	$(call stamp,$(TOP_UTILIZATION))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_PLAN_ENV))
 
-$(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/grid: $(TOP_DIR)/floorplan.odb flow/resampler/grid.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
 	$(call stamp, $(TILE_STRAP_OFFSET) $(TILE_STRAP_PITCH))
 
 $(TOP_DIR)/grid.odb: $(TOP_DIR)/stamps/grid
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/grid.tcl,grid,$(TOP_DIR)/floorplan.odb,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/grid.tcl,grid,$(TOP_DIR)/floorplan.odb,$(TOP_PLAN_ENV))
 
-$(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/grid.odb flow/scan_swap.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
-	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_swap.tcl,scan,$(TOP_DIR)/grid.odb,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_swap.tcl,scan,$(TOP_DIR)/grid.odb,$(TOP_PLAN_ENV))
 
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/resampler/planned_latency.tcl flow/report_cells.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/scan.odb flow/resampler/place.tcl flow/resampler/planned_latency.tcl flow/report_cells.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
 	$(call stamp,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
-	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/place.tcl,place,$(TOP_DIR)/scan.odb,$(TOP_ENV))
+	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/place.tcl,place,$(TOP_DIR)/scan.odb,$(TOP_PLAN_ENV))
 
 # Scan chains by location, the core's sixteen after the tiles' chains and one for the fabric clock
 top-stitch: $(TOP_DIR)/stitch.odb
 
-$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/test_controls.tcl flow/resampler/planned_latency.tcl $(TOP_STAGE_INPUTS) FORCE
+$(TOP_DIR)/stamps/stitch: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/test_controls.tcl flow/resampler/planned_latency.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
 	$(call stamp,$(CORE_SCAN_CHAINS) test-control-slew-20-held-x6)
 
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stamps/stitch
-	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1" TEST_CONTROL_SLEW=1)
+	$(call layout_stage,$(TOP_DIR),resampler,flow/scan_stitch.tcl,stitch,$(TOP_DIR)/place.odb,$(TOP_PLAN_ENV) SCAN_CHAINS="core_clk $(CORE_SCAN_CHAINS) ahb_hclk 1" TEST_CONTROL_SLEW=1)
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	LEVEL_DIR=$(CURDIR)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(BANK_LEF) $(CURDIR)/$(TILE_DIR)/resampler_tile.lef" \
