@@ -162,6 +162,13 @@ if {$cell_power <= 0.0} {
 set feed [expr {[info exists ::env(IR_FEED)] ? $::env(IR_FEED) : "pad"}]
 set spacing 1.0
 
+# IR_FEED_REGULAR=1 leaves out the columns over the bank block, for a run that shows what the
+# regular 40 um array alone gives; like IR_BANK_MW, such a run is a diagnosis and no verdict.
+set feed_regular [expr {[info exists ::env(IR_FEED_REGULAR)] && $::env(IR_FEED_REGULAR) eq "1"}]
+if {$feed_regular} {
+    puts "note: the regular 40 um pad array alone, without the columns over the bank block"
+}
+
 proc net_boxes {net layer} {
     global units
     set boxes {}
@@ -197,7 +204,7 @@ proc points_along {box spacing} {
 }
 
 proc feed_points {net_name} {
-    global level block units feed spacing
+    global level block units feed spacing feed_regular
     set net [$block findNet $net_name]
     set points {}
     if {$level eq "resampler_tile"} {
@@ -238,7 +245,7 @@ proc feed_points {net_name} {
     for {set x $x_first} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
         lappend columns $x
         set middle [expr {$x + $pitch / 2}]
-        if {$middle >= $bank_left && $middle <= $bank_right} {
+        if {!$feed_regular && $middle >= $bank_left && $middle <= $bank_right} {
             lappend columns $middle
         }
     }
@@ -325,6 +332,8 @@ foreach {net_name voltage} [list VDD $supply VSS 0] {
     set drop 0.0
     set where ""
     set tile_drop 0.0
+    set bank_drop 0.0
+    set bank_where ""
     while {[gets $stream line] >= 0} {
         set fields [split $line ,]
         set value [lindex $fields end]
@@ -332,6 +341,10 @@ foreach {net_name voltage} [list VDD $supply VSS 0] {
             continue
         }
         set pin_drop [expr {abs($value - $voltage)}]
+        if {[string match g_bank*.u_ram [lindex $fields 0]] && $pin_drop > $bank_drop} {
+            set bank_drop $pin_drop
+            set bank_where [lindex $fields 0]
+        }
         if {[regexp {^u_tile[0-7]$} [lindex $fields 0]]} {
             set tile_drop [expr {max($tile_drop, $pin_drop)}]
         } elseif {$pin_drop > $drop} {
@@ -345,6 +358,10 @@ foreach {net_name voltage} [list VDD $supply VSS 0] {
     puts [format "FIGURE %s_ir_drop_%s_mv %.2f" $level $net_name [expr {1e3 * $drop}]]
     puts [format "FIGURE %s_ir_drop_%s_pct %.3f" $level $net_name $percent]
     puts "  worst at $where"
+    if {$bank_where ne ""} {
+        puts [format "  bank pins: worst %.2f mV (%.3f%%) at %s" [expr {1e3 * $bank_drop}] \
+            [expr {100.0 * $bank_drop / $supply}] $bank_where]
+    }
     if {$tiles} {
         puts [format "  tile pins, drawn at one node each: %.2f mV (%.3f%%), not judged" [expr {1e3 * $tile_drop}] [expr {100.0 * $tile_drop / $supply}]]
     }
@@ -374,6 +391,9 @@ if {$level eq "resampler"} {
 # A run with the banks at another power is a diagnosis, never the check's pass.
 if {$bank_mw != 1.5} {
     fail "banks counted at $bank_mw mW, so this run is no verdict on the specification's budget"
+}
+if {$feed_regular} {
+    fail "the pads over the bank block were left out, so this run is no verdict on the block's feed"
 }
 if {[llength $failures]} {
     puts "ir drop $level: FAIL ([llength $failures] checks)"
