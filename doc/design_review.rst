@@ -436,3 +436,93 @@ changed plan alone, by working the cases below through it.
        requirements the specification.
      - It cites the record by its title and says the requirements.
      - Plan, section Supply
+
+Power recovery
+--------------
+
+The clock structure, the ADC ports' delay cells and the top's planning view
+were changed for release 1.2 (section Power of the plan), and the change was
+reviewed again from the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR47
+     - serious
+     - The top is planned against the routed tile view of release 1.1, which
+       a clean checkout of release 1.2 cannot build; either the clean build
+       needs another checkout or a build product is committed.
+     - Not changed: the view is committed as a generated file that names its
+       generator and the commit of its layout, as the hand-off views are, and
+       a clean checkout builds from it. The plan says so, and that the view is
+       replaced when the tile's ports, outline or clock budget change.
+     - ``make signoff`` from a clean checkout of release 1.2 (closing run)
+   * - DR48
+     - moderate
+     - The top's floorplan would stay on the old tile outline while the
+       tile's outline follows its netlist; one more tile row would squeeze a
+       channel or move the tile's supply pins off the straps.
+     - The planning view replaces only the tile's timing; the tile's abstract
+       is read as built, so the top's floorplan follows the tile's outline.
+       The tile's RTL is frozen and its abstract of release 1.2 equals that of
+       release 1.1. The plan says so.
+     - Closing run of release 1.2: the tile LEF is unchanged and the floorplan
+       check passes
+   * - DR49
+     - moderate
+     - Boundary paths between tiles and top are placed against the old tile
+       view; a tile clock arrival moved by 10 ps could fail a path that the
+       top's placement left with less slack.
+     - The trees, hold and setup rounds, routing and every check time the
+       tile as built, so such a path is repaired after the trees and judged
+       by sign-off and flat timing across both levels.
+     - Top sign-off setup and hold in every mode and corner; ``make
+       flat-timing`` (closing run of release 1.2)
+   * - DR50
+     - moderate
+     - A gate that drives its registers has no slew bound of its own, and
+       the trees are not built again after the edit, so the arrival shifts
+       could use up the skew limit in either mode.
+     - The plan states that the edit is not bounded by itself and what checks
+       it afterwards: sign-off's clock slew check (60 ps at TT) and flat
+       timing's skew (120 ps) and target (60 ps) in both modes. A bound in the
+       edit was not added.
+     - Tile and top sign-off clock checks; ``make flat-timing`` in both modes
+       (closing run of release 1.2)
+   * - DR51
+     - minor
+     - The plan did not say what a remaining leaf buffer becomes when even
+       BUFx8 misses 45 ps.
+     - It keeps the builder's size; the plan says so.
+     - Plan, section Power; ``flow/gate_leaves.tcl``
+   * - DR52
+     - minor
+     - Removing some 6,000 cells could lift the SLVT share over 32% if the
+       removed cells were not SLVT; the plan gave neither share for the
+       release.
+     - The new gates keep their threshold voltage and the delay cells are
+       LVT; the release record gives both shares.
+     - ``make layout-shares`` (closing run of release 1.2)
+   * - DR53
+     - minor
+     - Every ADC port takes a second delay cell whatever its register's
+       arrival, and the setup side at the slow corner was not shown.
+     - The registers' arrivals lie close to the mean that the port budgets
+       count from (sign-off's port skew), so their hold needs are alike; the
+       setup side is checked by sign-off with both cells in place.
+     - Top sign-off setup and port checks (closing run of release 1.2)
+   * - DR54
+     - minor
+     - The idle figure rests on gating near the roots of the trees, which
+       the plan's section Power did not describe; the counts of leaf buffers
+       read as one for each gate.
+     - The section names the tile gates and the region gates that stop at
+       idle, and gives the leaf buffers as one behind each gate that drives
+       a group of registers, 951 of 1,056 and 215 of 240.
+     - ``make power-ratios``, idle run (closing run of release 1.2)

@@ -251,6 +251,37 @@ The feed points (``signoff/resampler_feed.toml``) are written by
 ``scripts/ir_drop.tcl`` from the routed layout. If your bumps stand
 otherwise, the drop figures no longer hold.
 
+What the parent must provide: the block has no supply layer above M9. Its
+M9 straps must be fed at the pad centres above, by the package's bumps
+there or by the parent's own grid above M9 joined to the block's M9 straps
+at those places, each feed 16 um wide, with VDD and VSS held at their
+nominal voltage there. Over the bank block this is a feed of each rail every
+20 um in both directions, twice as dense as over the rest of the die. The
+block's drop figures hold for those feeds only. A parent that can give the
+regular 40 um array alone over the bank block should weigh these figures,
+all at the banks' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed over the bank block
+     - Banks at their Liberty power (7.2 mW each)
+     - Banks at the specification's 1.5 mW each
+   * - Regular 40 um array
+     - 2.17% on VDD, 1.82% on VSS (sign-off's check, run S1 of
+       ``runs/2026-12-25-bank-supply.rst``, tiles at no power)
+     - 0.493% on VDD, 0.390% on VSS (the project's check at the workload,
+       release 1.1's layout, ``runs/2026-12-25-power-recovery.rst``)
+   * - Columns 20 um apart (the block as delivered)
+     - 1.47% on VDD, 1.40% on VSS (sign-off's check, closing run of release
+       1.1)
+     - 0.360% on VDD, 0.319% on VSS (the project's check, release 1.1's
+       layout)
+
+The top's share of the static drop is 1.7%. With the regular array the banks
+meet it only if the SRAMs that replace them draw about the specification's
+1.5 mW.
+
 The extra column is there because of the banks' power. At their Liberty
 power (7.2 mW each at the workload) the 40 banks draw about 0.41 A of the
 top's 1.0 A from a tenth of its area, and with pads 40 um apart the spread
@@ -259,9 +290,7 @@ along the M8 and M9 straps to the middle bank column took 13.3 mV of the
 VDD pads of the two columns that flank the banks had about 41 mA each of the
 banks' current to feed, against a mean of 18 mA over the die's 55 VDD pads. A grid
 inside the bank block alone brought the banks to 2.17% on VDD against the
-top's share of 1.7%. If the SRAMs that replace the banks draw the
-specification's 1.5 mW, the regular 40 um array is enough (0.82% on VDD
-and 0.99% on VSS in release 1.0's own check).
+top's share of 1.7%.
 
 Each bank has a grid of its own inside its keep-out: a 0.6 um VDD strap on
 M5 along the bank's centre line and two more 1.44 um to each side, four VSS

@@ -551,6 +551,74 @@ sides and the equalizer port gating), take registered copies of the
 synchronized reset, one edge later. The reset's minimum length covers that
 edge, and the copies keep the reset net inside each region.
 
+Power
+-----
+
+The requirements set two ratios of standard-cell power at TT, 25 C: idle
+(input valid low) at most 14% of full load, and 24 of 32 lanes at most 82%,
+with at least 95% of the flops behind clock gates. At five lanes a tile these
+are 30 of 40 lanes at the largest step. Full load is the testbench's workload
+at step 1.0. Standard-cell power is the design's total less the banks, plus
+the clock ports' nets.
+
+At full load every clock gate is open, so the clock network's own cells
+count in full. Release 1.1 spent 79.7 mW of 431.8 mW in the timer's clock
+group, and 43.3 mW in the leaf buffers that the tree builder put behind the
+clock gates: one leaf buffer behind each gate that drives a group of 13 to 15
+registers, 951 of the top's 1,056 gates and 215 of each tile's 240, all but
+one of them BUFx12f (run record *Power recovery at full load*). The clock
+structure is therefore:
+
+* The trees are built from the clock ports to every gate, as before. A gate
+  whose registers lie within 40 um of it (half the perimeter of the box round
+  gate and registers) and number at most 20 then drives them itself: it is
+  made ICGx4 (within 20 um) or ICGx5, of its own threshold voltage, and the
+  leaf buffer behind it goes. ICGx4 and ICGx5 have the clock-pin load of
+  ICGx2, so the tree above the gate stays as it was built. The trees are not
+  built again after the edit: the registers of a changed gate arrive earlier
+  by what the gate's new delay on their load saves on the old gate and leaf
+  buffer, which the runs measured at up to about 10 ps, and the clock slew
+  at them is not checked by the edit itself. Both are checked afterwards:
+  sign-off's clock check holds every register's clock slew within 60 ps at
+  TT, and flat timing across both levels holds the skew within 120 ps and
+  every register within 60 ps of its target, in both modes.
+  In release 1.2 this holds for 179 of the tile's 240 gates and for 815 of
+  the top's 1,056.
+* In the top, each leaf buffer that remains is the smallest of BUFx4, BUFx6f
+  and BUFx8 that keeps its registers' clock slew within 45 ps at the slow
+  corner on the placement estimate; where none does, it keeps the size that
+  the builder gave it. The tile keeps the builder's sizes: there the smaller
+  buffers cost more hold and setup cells than they saved.
+* The ADC sample and timing-correction ports (1,296 of them) pass through two
+  HB4xp67 delay cells (LVT), the equalizer outputs through one. Their port
+  budgets count from the mean clock arrival with a least delay of 0, and
+  sign-off's clock check holds their registers' arrivals close to that mean
+  (20 ps of port skew in release 1.1), so every one of them needs about the
+  same hold: with one delay
+  cell, hold repair put three or four buffers behind each. A second delay
+  cell gives that hold for a fraction of their power. The setup of these
+  paths is checked by sign-off at the slow corner with both cells.
+
+The top's synthesis, floorplan, grid, scan swap, placement and stitch time
+the tile by a fixed planning view, the tile's routed slow view of release 1.1
+(``flow/resampler/tile_plan_slow.lib``, committed with its origin), so that a
+new tile layout leaves the top's netlist and placement as they are. The tile's
+abstract is read as built, so a tile of another outline or pin placement
+still moves the top's floorplan with it. The trees, hold and setup rounds,
+routing, sign-off and flat timing read the tile's views as built, so that a
+difference between the planning view and the built tile at the boundary is
+repaired after the trees and judged at sign-off; the planning view is
+replaced when the tile's ports, outline or clock budget change.
+
+At idle the tiles' clocks stop at their gates in the top (u_tile_clock, one
+gate at each tile's clock pin) and the history, FIFO write and read regions'
+clocks at their region gates; what keeps running at idle is the trees above
+those gates.
+
+Release 1.2 draws 408.5 mW of standard-cell power at full load, 5.4% below
+release 1.1, with idle and partial-load ratios of 1.0% and 78.4%, and the
+shares of gated flops and SLVT cells that the run record *Release 1.2* gives.
+
 Test
 ----
 

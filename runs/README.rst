@@ -539,3 +539,53 @@ columns stay empty until a level is routed.
      - 0
      - 95,112 after the hold round
      - 51.0% at floorplan; sign-off drop 1.47% VDD, 1.40% VSS
+   * - G4, tile: clock gates drive their own registers (after the trees)
+     - resampler_tile
+     - clock trees, hold and setup rounds
+     - +21.4 placement estimate
+     - 0
+     - +20.8
+     - not run
+     - not run
+     - 32,581
+     - 68.0% at floorplan; 288.15 mW for 8 tiles at full load, after the trees (301.66 before)
+   * - G5, top: G4 and the remaining leaf buffers sized for their load
+     - resampler
+     - clock trees, hold and setup rounds
+     - +40.1 placement estimate
+     - 0
+     - +14.9
+     - not run
+     - not run
+     - 88,029
+     - 51.0% at floorplan; 102.42 mW at full load, after the trees (111.15 before)
+   * - R1, tile G4 and top G5, the top drawn anew from the new tile's view
+     - resampler
+     - detailed routing, stopped
+     - -63.9 global route
+     - -782 global route
+     - -7.3 global route
+     - 0
+     - 325
+     - 90,499 before the routed hold round
+     - 51.0% at floorplan; violations at the tiles' window pins
+   * - R4, R1 with the top planned on release 1.1's tile view
+     - resampler
+     - detailed routing, extracted
+     - +17.7 routed, final
+     - 0
+     - +1.1 fast
+     - 0
+     - 0
+     - 94,940 after the hold round
+     - 51.0% at floorplan; 410.70 mW at full load, both levels (431.78 in release 1.1)
+   * - R5, R4 with a second delay cell at the ADC and correction ports
+     - resampler
+     - detailed routing, extracted
+     - +14.9 routed, final
+     - 0
+     - +1.9 fast
+     - 0
+     - 0
+     - 91,571 after the hold round
+     - 51.0% at floorplan; 408.54 mW at full load, both levels, 5.38% below release 1.1
