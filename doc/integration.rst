@@ -11,8 +11,8 @@ its south. The ports and registers are specified in the PASTORALE-TRS
 interface document, and the function, floorplan and clocking in the
 PASTORALE-TRS resampler specification.
 
-Figures are from the closing layout of release 1.1, built from commit
-dd60cd5, and are read
+Figures are from the closing layout of release 1.2, built from commit
+0b78438, and are read
 from its final DEF, the hand-off abstracts and the runs named in each
 section. Figures of an earlier layout say so. The hand-off views are
 committed in ``handoff/``: for each level a LEF abstract, Liberty views at
@@ -143,30 +143,30 @@ interface and of the equalizer that talk to the block to that arrival:
      - Slow corner
      - Limit
    * - Mean arrival at the registers of both levels (the target)
-     - 398.1
+     - 388.2
      -
    * - Top registers (15,689 pins)
-     - 364.8 to 409.7
+     - 366.6 to 414.2
      -
    * - Tile registers (27,600 pins)
-     - 383.8 to 421.1
+     - 377.0 to 412.5
      -
    * - Tile clock pins
-     - 191.6 to 207.3
+     - 189.1 to 196.9
      -
    * - Banks (80 clock pins), ahead of the target
-     - 82.4 earlier (304.2 to 327.4)
+     - 75.6 earlier (300.9 to 328.4)
      - about 80 planned
    * - Skew across both levels
-     - 56.3
+     - 47.6
      - 120
    * - Largest insertion
-     - 451.7
+     - 446.0
      - 650
 
 These are the figures of ``make flat-timing`` (``scripts/flat_timing.tcl``)
-at the slow corner in functional mode in the closing run of release 1.1
-(``runs/2026-12-25-release-1.1.rst``), which also gives the fast corner and
+at the slow corner in functional mode in the closing run of release 1.2
+(``runs/2026-12-25-release-1.2.rst``), which also gives the fast corner and
 scan shift. No register is off the target. Arrivals are midway between the
 early and late values. ahb_hclk reached its registers after 69 to 88 ps at
 the slow corner in the clock-tree stage of run L2 (commit d3dcde6) and has
@@ -273,10 +273,10 @@ all at the banks' pins:
      - 0.493% on VDD, 0.390% on VSS (the project's check at the workload,
        release 1.1's layout, ``runs/2026-12-25-power-recovery.rst``)
    * - Columns 20 um apart (the block as delivered)
-     - 1.47% on VDD, 1.40% on VSS (sign-off's check, closing run of release
-       1.1)
-     - 0.360% on VDD, 0.319% on VSS (the project's check, release 1.1's
-       layout)
+     - 1.46% on VDD, 1.40% on VSS (sign-off's check, closing run of release
+       1.2)
+     - 0.349% on VDD, 0.311% on VSS (the project's check, closing run of
+       release 1.2)
 
 The top's share of the static drop is 1.7%. With the regular array the banks
 meet it only if the SRAMs that replace them draw about the specification's
@@ -307,12 +307,12 @@ The specification allows 2.5% of static drop for both levels together,
 shared as 1.7% for the top and 0.8% for the tile, with 1.5 mW for each bank.
 The sign-off command counts each bank at its Liberty power instead, and the
 top's grid is designed to that figure.
-With the bank grid and the extra column, sign-off's drop check reads 1.47%
+With the bank grid and the extra column, sign-off's drop check reads 1.46%
 on VDD and 1.40% on VSS, both at the banks' own pin nodes, in the closing
-run of release 1.1 (``runs/2026-12-25-release-1.1.rst``). The project's own
+run of release 1.2 (``runs/2026-12-25-release-1.2.rst``). The project's own
 check at the workload's activity, with each bank at the specification's
-1.5 mW, reads 0.984% on VDD and 0.792% on VSS at the top, 0.679% and
-0.656% in the tile, and 1.662% and 1.448% for both levels.
+1.5 mW, reads 0.905% on VDD and 0.880% on VSS at the top, 0.621% and
+0.682% in the tile, and 1.526% and 1.562% for both levels.
 
 Port budgets and timing views
 -----------------------------
@@ -383,7 +383,10 @@ Scan
 Every flop is a scan flop except the 14 flops of the reset and handshake
 synchronizers. Every clock gate (1,056 in the top and 240 in each tile)
 takes test_mode on its test enable, so test_mode high opens every gate,
-the tiles' root gates among them.
+the tiles' root gates among them. Since release 1.2 the netlists hold clock
+gates of three sizes, ICGx2, ICGx4 and ICGx5, of one function: a gate whose
+registers stand close by drives them without a buffer between
+(``flow/gate_leaves.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +417,10 @@ Power and latency
 -----------------
 
 Standard-cell power at TT and 25 C on the routed netlists of the closing
-run of release 1.1 (commit dd60cd5), from ``make power-ratios`` in that run; the run record
+run of release 1.2 (commit 0b78438), from ``make power-ratios`` in that run; the run record
 *Power ratios on the routed netlists* describes the method, on an earlier
-layout:
+layout, and *Power recovery at full load* breaks the full load down by cell
+class (``make power-classes``):
 
 .. list-table::
    :header-rows: 1
@@ -427,22 +431,22 @@ layout:
      - Ratio to full load
      - Limit
    * - Full, 40 lanes at 36 GBd
-     - 431.78 mW
-     - 297.30 mW
+     - 408.54 mW (release 1.1: 431.78 mW)
+     - 297.32 mW
      -
      -
    * - Partial, 30 of 40 lanes at 27 GBd
-     - 338.69 mW
-     - 297.60 mW
-     - 78.44%
+     - 319.95 mW
+     - 297.61 mW
+     - 78.32%
      - 82%
    * - Idle, adc_valid low
-     - 4.33 mW
+     - 4.17 mW
      - 5.16 mW
-     - 1.00%
+     - 1.02%
      - 14%
 
-The sign-off command's own reading of the closing layout's top is 698.2 mW. Bank figures come
+The sign-off command's own reading of the closing layout's top is 675.0 mW. Bank figures come
 from the Liberty of a stand-in macro and will change with the real one.
 
 The latency from an ADC word to the first equalizer word that holds its
@@ -455,7 +459,7 @@ gives the measurement in full (16 to 17 cycles at three steps, commit
 Open items
 ----------
 
-Release 1.1 is signed off by the sign-off command at both levels. The
+Release 1.2 is signed off by the sign-off command at both levels. The
 project's own misses stand with their figures in
 ``signoff/pending``, which is revised as the closing run is recorded, and
 the README gives the state of each target.

@@ -589,3 +589,23 @@ columns stay empty until a level is routed.
      - 0
      - 91,571 after the hold round
      - 51.0% at floorplan; 408.54 mW at full load, both levels, 5.38% below release 1.1
+   * - Closing run of release 1.2 (commit 0b78438), tile
+     - resampler_tile
+     - detailed routing, extracted, sign-off
+     - +19.2 routed; sign-off +27.1
+     - 0
+     - sign-off +3.9
+     - 0
+     - 0
+     - 32,581 routed
+     - 68.0% at floorplan
+   * - Closing run of release 1.2 (commit 0b78438), top
+     - resampler
+     - detailed routing, extracted, sign-off
+     - +14.9 routed, final; sign-off +17.5
+     - 0
+     - +1.9 fast; sign-off +7.2
+     - 0
+     - 0
+     - 91,571 after the hold round
+     - 51.0% at floorplan; sign-off drop 1.46% VDD, 1.40% VSS; 408.54 mW at full load

@@ -12,32 +12,32 @@ and the AHB-Lite registers. The sizing parameter LANES_PER_TILE is 5 (see
 
 ![Routed top](doc/images/resampler_routed.png)
 
-The picture is the routed top of release 1.1 (tiles in the middle column,
+The picture is the routed top of release 1.2 (tiles in the middle column,
 banks in the east band, ADC pins west, equalizer pins east), drawn by
 `flow/picture.tcl` from its final DEF.
 
 ## Status
 
-Release 1.1 passes the sign-off command at both levels: **SIGNOFF PASS**
-for the tile and for the top. Its closing run is `make signoff SIGNOFF_RECORD=--record` from a clean checkout
-of commit dd60cd5 with an empty build folder: SIGNOFF PASS resampler_tile
-(28 passed) and SIGNOFF PASS resampler (30 passed), with timing in every
-mode and corner, DRC, LVS, electrical, the static drop, rebuilt views and
-goals among the passed checks. `signoff run --release` on the same build,
-at commit 00032ab (the closing run's record): SIGNOFF PASS for
-resampler_tile (29 passed) and for resampler (31 passed). Both
-levels are routed to GDS at full size with no router violation and no
-unrouted net (`runs/2026-12-25-release-1.1.rst`).
+Release 1.2 passes the sign-off command at both levels: **SIGNOFF PASS**
+for the tile and for the top. Its closing run is `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of commit 0b78438 with an
+empty build folder: SIGNOFF PASS resampler_tile (28 passed) and SIGNOFF
+PASS resampler (30 passed), with timing in every mode and corner, DRC, LVS,
+electrical, the static drop, rebuilt views and goals among the passed
+checks. Both levels are routed to GDS at full size with no router violation
+and no unrouted net (`runs/2026-12-25-release-1.2.rst`).
 
-Release 1.1 is release 1.0's frozen RTL and floorplan with a new supply for
-the bank block. Sign-off counts each bank at its Liberty power, 7.2 mW at
-the workload, where the requirements' drop estimate takes 1.5 mW for each
-SRAM macro, and release 1.0 read 3.28% on VDD and 2.27% on VSS at the
-banks' pins against the top's share of 1.7%. Each bank now has a grid of
-M5, M6 and M7 straps around a VDD strap on its centre line, and the bump
-pads over the bank block stand in columns 20 um apart; the integration
-notes give the pad centres. Sign-off reads 1.47% on VDD and 1.40% on VSS
-(`runs/2026-12-25-bank-supply.rst`).
+Release 1.2 takes back power that the implementation added: its full-load
+standard-cell power is 408.54 mW, 5.38% below release 1.1's 431.78 mW, on
+the routed netlists of both levels with the workload's gate-level activity.
+The clock gates now drive their own registers where these stand close by, in
+place of a BUFx12f leaf buffer behind every gate, the top's remaining leaf
+buffers are sized for their load, and the ADC sample and timing-correction
+ports take a second delay cell in place of three or four hold buffers each.
+The top's netlist and placement are planned against release 1.1's tile
+view and equal release 1.1's. RTL, constraints, floorplan, supply and feed
+points are those of release 1.1 (`runs/2026-12-25-power-recovery.rst`,
+`doc/plan.rst` section Power).
 
 Still open, as listed misses in `signoff/pending`: the top's utilization of
 51% against the specification's 62%, after eight attempts at 62%
@@ -48,7 +48,7 @@ PASS at every level and the project's own checks pass, so with these two
 misses the design is not yet signed off in full. The RTL is
 frozen at commit 777607e (`runs/2026-12-23-rtl-freeze.rst`).
 
-Figures are from the closing run of release 1.1 unless a row says otherwise. Which tool
+Figures are from the closing run of release 1.2 unless a row says otherwise. Which tool
 runs each step is in `tools/README.rst`.
 
 | Target | Limit | Measured | Run |
@@ -58,16 +58,17 @@ runs each step is in `tools/README.rst`.
 | Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
-| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +25.3 ps, hold +5.0 ps, 37.3 mW; `signoff run --release` PASS, 29 checks | closing run of release 1.1 |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks; setup +11.3 ps, hold +6.3 ps over every mode and corner; DRC, LVS, electrical, drop, rebuilt views and goals pass; 698.2 mW; `signoff run --release` PASS, 31 checks | closing run of release 1.1 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +27.1 ps, hold +3.9 ps, 35.6 mW | closing run of release 1.2 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks; setup +17.5 ps, hold +7.2 ps over every mode and corner; DRC, LVS, electrical, drop, rebuilt views and goals pass; 675.0 mW | closing run of release 1.2 |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
-| Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (branch `utilization-62`, 429.300 x 214.650 um, 61.7%) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (run U34): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
+| Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (429.300 x 214.650 um, 61.7%, on the branch `utilization-62`, whose flows were not kept) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (run U34, same branch, not kept): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
-| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 56.3 ps, insertion 451.7 ps, no flop off the 398.1 ps target, banks 82.4 ps early (slow corner) | `make flat-timing` |
-| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +11.7 ps, hold +26.4 ps; fast corner hold +4.8 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
-| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | sign-off, banks at their Liberty 7.2 mW: top 1.47% VDD and 1.40% VSS, both at banks' pins; tile 0.53%; own check at the workload's activity, banks at 1.5 mW: tile 0.679% VDD and 0.656% VSS, top 0.984% and 0.792%, both levels 1.662% and 1.448%; **at the timer's default activity tile 2.138% and 1.642%, both levels 3.118% and 2.571% (open)**, top 0.980% and 0.929% | top and tile sign-off, `make ir-drop-workload`, `make ir-drop` |
-| Idle and partial-load power | 14% and 82% | idle 1.00%, partial 78.44% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
-| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 16.82% SLVT on the routed databases | `make layout-shares` |
+| Clock arrival across both levels | every flop within 60 ps of one target, skew within 120 ps, insertion at most 650 ps, banks about 80 ps early | skew 47.6 ps, insertion 446.0 ps, no flop off the 388.2 ps target, banks 75.6 ps early (slow corner) | `make flat-timing` |
+| Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +15.1 ps, hold +26.2 ps; fast corner hold +5.6 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
+| Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | sign-off, banks at their Liberty 7.2 mW: top 1.46% VDD and 1.40% VSS, both at banks' pins; tile 0.52%; own check at the workload's activity, banks at 1.5 mW: tile 0.621% VDD and 0.682% VSS, top 0.905% and 0.880%, both levels 1.526% and 1.562%; **at the timer's default activity tile 2.741% and 2.002%, both levels 3.660% and 3.034% (open)**, top 0.919% and 1.033% | top and tile sign-off, `make ir-drop-workload`, `make ir-drop` |
+| Idle and partial-load power | 14% and 82% | idle 1.02%, partial 78.32% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
+| Full-load standard-cell power | release 1.2: at least 5% below release 1.1's 431.78 mW | 408.54 mW, 5.38% below (tiles 299.21, top 109.33) | `make power-ratios`, `make power-classes`, `runs/2026-12-25-power-recovery.rst` |
+| Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 18.01% SLVT on the routed databases | `make layout-shares` |
 | Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
 | Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
 | Global routing | no overflow | 0 at both levels | route stages, `runs/2026-12-24-route-overflow.rst` |
@@ -94,8 +95,21 @@ are committed in `handoff/`, and sign-off holds them equal to a fresh build;
 parasitics stay build products, listed with their SHA-256, commit and
 generating step in `build/handoff/manifest.tsv`. The top GDS holds the tile
 layouts and empty bank cells, since the kit ships no layout for
-fakeregfile_32x46. The release records are `runs/2026-12-25-release-1.1.rst`
-and, for release 1.0, `runs/2026-12-25-release-1.0.rst`.
+fakeregfile_32x46. The release records are `runs/2026-12-25-release-1.2.rst`,
+`runs/2026-12-25-release-1.1.rst` and, for release 1.0,
+`runs/2026-12-25-release-1.0.rst`.
+
+## Release 1.2
+
+Release 1.2 is the commit that records the figures of the closing run of
+commit 0b78438 (the commits between change no input of the flow), with the
+records of the commits after it (`runs/2026-12-25-release-1.2.rst`).
+`make signoff` from a clean checkout: SIGNOFF PASS for resampler_tile (28
+passed) and for resampler (30 passed). CI (`.ci/run`) passed in a clean
+clone of commit 8b0db6c, whose flow inputs equal 0b78438's, with an empty
+HOME. Release 1.2 has release 1.1's RTL, constraints, floorplan, outline,
+supply and feed points, and the top's netlist and placement of release 1.1;
+the clock trees, hold cells and routing of both levels differ.
 
 ## Release 1.1
 
@@ -126,8 +140,8 @@ empty HOME.
 
 | Level | Estimate | Synthesis | Placed | Routed |
 |---|---|---|---|---|
-| Tile, each | 35,000 | 28,571 | 31,701 | 32,898 |
-| Top | 30,000 | 61,084 | 83,221 | 95,112 |
+| Tile, each | 35,000 | 28,571 | 31,701 | 32,581 |
+| Top | 30,000 | 61,084 | 83,221 | 91,571 |
 
 Counts are cells without macros, fill and taps, at LANES_PER_TILE 5: at
 synthesis from `make cell-groups`, placed and routed from the stage logs of
@@ -148,6 +162,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
 | `make place`, `make top-final`, `make tile-final` | the flow up to placement, or to the GDS of a level |
 | `make flat-timing`, `make ir-drop`, `make ir-drop-workload`, `make layout-shares`, `make power-ratios` | the project's own checks on the final databases (`make ir-drop-workload` needs the activity that `make power-ratios` writes) |
+| `make power-classes`, `scripts/stage_power.sh` | full-load standard-cell power by level and cell class, on the routed netlists after `make power-ratios`, or on a stage database |
 | `make ir-split IR_SPLIT_RUN=FOLDER` | the drop at two banks split by segment, from a sign-off run's drop files |
 | `make operand-hold`, `make scan-input-proof`, `make handoff`, `make handoff-check` | the operand hold test, the structural proof behind the functional exception on the tiles' scan inputs, and the hand-off views and their checks |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
