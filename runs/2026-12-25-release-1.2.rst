@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the commit that records the figures of the closing run of
+Release 1.2 is commit 013bdb5, which records the figures of the closing run of
 commit 0b78438, with the records and documents of the commits after it,
 which change no input of the flow. It has release 1.1's RTL, constraints,
 floorplan, outline, supply and feed points, and three changes of the
@@ -25,10 +25,10 @@ Verdicts
        0b78438, empty build folder, 8 threads (57 minutes)
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 30 passed
-   * - ``signoff run ... --release``, on the closing run's build at the
-       record commit, each into a folder of its own
-     - see the README
-     - see the README
+   * - ``signoff run ... --release``, on the closing run's build at commit
+       013bdb5 (the closing run's record), each into a folder of its own
+     - SIGNOFF PASS, 29 passed, the record check among them
+     - SIGNOFF PASS, 31 passed, the record check among them
    * - CI (``.ci/run``, the test command ``make ci``), in a clean clone of
        commit 8b0db6c with an empty HOME (its inputs of the flow equal
        0b78438's)
@@ -73,6 +73,23 @@ and for both levels, as in releases 1.0 and 1.1; that miss stays listed in
        1.526% and 1.562%; banks' pins 0.349% and 0.311%
    * - ``make handoff-check``
      - pass: 3,031 ports, largest difference 0.80 ps against 2.0 ps
+
+Sign-off of the top, release run at commit 013bdb5 (excerpt):
+
+::
+
+    PASS  slack        36 of 36 items passed, 684 s
+    PASS  power        4 of 4 items passed, 793 s
+    PASS  ir           2 of 2 items passed, 1140 s
+    PASS  routing      6 of 6 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 1481 s
+    PASS  clocks       16 of 16 items passed, 2057 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS resampler: 31 passed; not applicable: frozen, antenna, faults
+
+The drop check reads 1.46% (10.25 mV) on VDD at g_bank[38] and 1.40%
+(9.8 mV) on VSS at g_bank[13], with each bank at its Liberty power and the
+tiles at their own run's 35.6 mW.
 
 The closing run's layout is that of run R5 of
 ``runs/2026-12-25-power-recovery.rst``, byte for byte (final DEF and netlist
@@ -156,3 +173,31 @@ Figures that got worse, with their causes:
   x = 377.9 um, y = 133.1 um. The two buffers of release 1.1's worst node are
   now BUFx6f (the leaf sizing), the leaf buffer stands 3 um further north,
   and that rail node reads 3.8 mV in place of 6.9 mV.
+
+Hand-off
+--------
+
+``make handoff`` at commit 013bdb5 in the closing run's checkout, with a
+clean tree, builds the views and the manifest, which names commit
+013bdb577b47 for every entry. The committed views in ``handoff/`` equal the
+build (sign-off's rebuilt check, and a byte comparison of every view), and
+``make handoff-check`` passed in the closing run. The first entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16)
+   * - build/handoff/resampler/resampler.lef
+     - 475,646
+     - 52750ae92f0477bf
+   * - build/handoff/resampler/resampler_slow.lib
+     - 8,394,279
+     - 5fc9e914f01329be
+   * - build/handoff/resampler/resampler_typical.lib
+     - 8,370,830
+     - 1fc08f6dcb0c29f1
+   * - build/handoff/resampler/resampler_fast.lib
+     - 8,245,398
+     - 70f912c854988b6b

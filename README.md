@@ -24,8 +24,10 @@ SIGNOFF_RECORD=--record` from a clean checkout of commit 0b78438 with an
 empty build folder: SIGNOFF PASS resampler_tile (28 passed) and SIGNOFF
 PASS resampler (30 passed), with timing in every mode and corner, DRC, LVS,
 electrical, the static drop, rebuilt views and goals among the passed
-checks. Both levels are routed to GDS at full size with no router violation
-and no unrouted net (`runs/2026-12-25-release-1.2.rst`).
+checks. `signoff run --release` on the same build, at commit 013bdb5 (the
+closing run's record): SIGNOFF PASS for resampler_tile (29 passed) and for
+resampler (31 passed). Both levels are routed to GDS at full size with no
+router violation and no unrouted net (`runs/2026-12-25-release-1.2.rst`).
 
 Release 1.2 takes back power that the implementation added: its full-load
 standard-cell power is 408.54 mW, 5.38% below release 1.1's 431.78 mW, on
@@ -58,8 +60,8 @@ runs each step is in `tools/README.rst`.
 | Testbench, 12 runs | all pass | 12 of 12 in Verilator | `bash tb/run.sh` |
 | Invalid lanes hold their multiplier operands | no change while invalid | 0 misses in 297,592 top and 22,939 tile operand-group cycles; fails with 55 misses on sign-off's surviving mutant 9 | `make operand-hold`, `runs/2026-12-24-operand-hold.rst` |
 | Four-state run after reset | no unknown control output | pass | `make four-state` |
-| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +27.1 ps, hold +3.9 ps, 35.6 mW | closing run of release 1.2 |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks; setup +17.5 ps, hold +7.2 ps over every mode and corner; DRC, LVS, electrical, drop, rebuilt views and goals pass; 675.0 mW | closing run of release 1.2 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; setup +27.1 ps, hold +3.9 ps, 35.6 mW; `signoff run --release` PASS, 29 checks | closing run of release 1.2 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks; setup +17.5 ps, hold +7.2 ps over every mode and corner; DRC, LVS, electrical, drop, rebuilt views and goals pass; 675.0 mW; `signoff run --release` PASS, 31 checks | closing run of release 1.2 |
 | Die area | tile at most 6,760 um2, top at most 96,607 um2 | tile 6,724.5 um2 (307.476 x 21.870 um), top 96,606.5 um2 (439.560 x 219.780 um) | sign-off goals |
 | Top utilization at floorplan | 62% | **51.0% (open)**; at 62% in a 2:1 outline (429.300 x 214.650 um, 61.7%, on the branch `utilization-62`, whose flows were not kept) `make signoff` from a clean checkout: tile SIGNOFF PASS; top setup and hold pass, DRC and LVS pass, electrical fails at two test-enable pins (0.614 ns), drop open, own drop check at the workload 0.961% in the tile against 0.8%; attempt 8 (run U34, same branch, not kept): tile drop 0.739%, electrical passes, top setup -198.6 ps in sign-off; at 62% in a 1.949:1 outline (run U4) routed clean with setup +13.2 ps (`runs/2026-12-25-utilization-62.rst`) | floorplan stage |
 | Tile utilization at floorplan | 68% | 68.0% | floorplan stage |
@@ -101,11 +103,12 @@ fakeregfile_32x46. The release records are `runs/2026-12-25-release-1.2.rst`,
 
 ## Release 1.2
 
-Release 1.2 is the commit that records the figures of the closing run of
-commit 0b78438 (the commits between change no input of the flow), with the
-records of the commits after it (`runs/2026-12-25-release-1.2.rst`).
+Release 1.2 is commit 013bdb5, which records the figures of the closing run
+of commit 0b78438 (the commits between change no input of the flow), with
+the records of the commits after it (`runs/2026-12-25-release-1.2.rst`).
 `make signoff` from a clean checkout: SIGNOFF PASS for resampler_tile (28
-passed) and for resampler (30 passed). CI (`.ci/run`) passed in a clean
+passed) and for resampler (30 passed). `signoff run --release`: SIGNOFF
+PASS for resampler_tile (29 passed) and for resampler (31 passed). CI (`.ci/run`) passed in a clean
 clone of commit 8b0db6c, whose flow inputs equal 0b78438's, with an empty
 HOME. Release 1.2 has release 1.1's RTL, constraints, floorplan, outline,
 supply and feed points, and the top's netlist and placement of release 1.1;
