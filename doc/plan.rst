@@ -616,7 +616,7 @@ clocks at their region gates; what keeps running at idle is the trees above
 those gates.
 
 Release 1.2 draws 408.5 mW of standard-cell power at full load, 5.4% below
-release 1.1, with idle and partial-load ratios of 1.0% and 78.4%, and the
+release 1.1, with idle and partial-load ratios of 1.0% and 78.3%, and the
 shares of gated flops and SLVT cells that the run record *Release 1.2* gives.
 
 Test

@@ -33,7 +33,8 @@ Verdicts
        commit 8b0db6c with an empty HOME (its inputs of the flow equal
        0b78438's)
      - passed: every target of ``make ci`` ran without a failure, in 20
-       minutes
+       minutes; passed again (exit status 0) in a clean clone of commit
+       882eb40, the release-run record
      -
 
 ``make signoff`` ends with exit status 1, because the project's own drop

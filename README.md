@@ -108,9 +108,9 @@ of commit 0b78438 (the commits between change no input of the flow), with
 the records of the commits after it (`runs/2026-12-25-release-1.2.rst`).
 `make signoff` from a clean checkout: SIGNOFF PASS for resampler_tile (28
 passed) and for resampler (30 passed). `signoff run --release`: SIGNOFF
-PASS for resampler_tile (29 passed) and for resampler (31 passed). CI (`.ci/run`) passed in a clean
-clone of commit 8b0db6c, whose flow inputs equal 0b78438's, with an empty
-HOME. Release 1.2 has release 1.1's RTL, constraints, floorplan, outline,
+PASS for resampler_tile (29 passed) and for resampler (31 passed). CI (`.ci/run`) passed in clean clones
+of commit 8b0db6c, whose flow inputs equal 0b78438's, and of commit 882eb40,
+the release-run record, with an empty HOME (exit status 0). Release 1.2 has release 1.1's RTL, constraints, floorplan, outline,
 supply and feed points, and the top's netlist and placement of release 1.1;
 the clock trees, hold cells and routing of both levels differ.
 
