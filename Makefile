@@ -414,6 +414,11 @@ check-floorplan: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb
 scan-input-proof: $(TILE_DIR)/final.v $(TOP_DIR)/final.v
 	python3 scripts/scan_input_proof.py --tile $(TILE_DIR)/final.v --top $(TOP_DIR)/final.v
 
+# Only the register of ahb_hresetn and the AHB data phase sample the pin, so that a fall near an
+# ahb_hclk edge cannot tear a word that crosses to the core
+reset-pin-check: $(TOP_DIR)/final.v
+	python3 scripts/reset_pin_check.py --netlist $(TOP_DIR)/final.v
+
 model-test:
 	python3 tests/test_model.py
 
@@ -424,19 +429,23 @@ operand-hold:
 	scripts/operand_hold.sh
 
 signoff-function:
-	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
-	signoff run signoff/resampler.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	signoff run signoff/resampler_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_function
+	signoff run signoff/resampler.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 
 signoff-early: $(TILE_DIR)/place.odb $(TOP_DIR)/place.odb tile-views
 	signoff run signoff/resampler_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/ci_tile_early
 	signoff run signoff/resampler.toml --early $(TOP_DIR)/place.def --out build/signoff/ci_top_early
 
-check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TOP_DIR)/logs/final_timing.log
-	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log
+# Each level's router figures come from its hold round's log when that round routed again, and
+# otherwise from its routing stage's; setup and hold from a slow-corner session of the final
+# database, and the fast corner's hold from the hold round.
+check-route: $(TILE_DIR)/route.odb $(TOP_DIR)/route.odb $(TILE_DIR)/logs/final_timing.log $(TOP_DIR)/logs/final_timing.log
+	python3 scripts/check_route.py --level resampler_tile --log $(TILE_DIR)/logs/route.log --log $(TILE_DIR)/logs/hold_eco.log \
+	--timing-log $(TILE_DIR)/logs/final_timing.log --hold-log $(TILE_DIR)/logs/hold_eco.log
 	python3 scripts/check_route.py --level resampler --log $(TOP_DIR)/logs/route.log --log $(TOP_DIR)/logs/hold_eco.log \
 	--timing-log $(TOP_DIR)/logs/final_timing.log --hold-log $(TOP_DIR)/logs/hold_eco.log
 
-ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift scan-input-proof check-route check-floorplan signoff-early equivalence-tile equivalence-top
+ci: model-test four-state operand-hold signoff-function place top-stitch tile-final top-final tile-scan-shift scan-input-proof reset-pin-check check-route check-floorplan signoff-early equivalence-tile equivalence-top
 
 # Sign-off of both levels from a clean checkout, the tile first, then the project's own checks
 # Every step runs, and the target fails at the end if any of them failed. SIGNOFF_RECORD=--record
@@ -447,12 +456,12 @@ signoff: tile-final tile-routed-views top-final signoff/resampler_feed.toml $(HA
 	@status=0; \
 	signoff run signoff/resampler_tile.toml $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/resampler.toml $(SIGNOFF_RECORD) || status=1; \
-	for check in four-state operand-hold scan-input-proof tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
+	for check in four-state operand-hold scan-input-proof reset-pin-check tile-scan-shift top-scan-shift equivalence-tile equivalence-top flat-timing layout-shares ir-drop power-ratios ir-drop-workload handoff-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: check-floorplan check-route scan-input-proof model-test four-state operand-hold signoff-function signoff-early ci signoff
+.PHONY: check-floorplan check-route scan-input-proof reset-pin-check model-test four-state operand-hold signoff-function signoff-early ci signoff
 
 # Run a script on a saved stage, for analysis: make run-script LEVEL=resampler STAGE=place SCRIPT=file.tcl [CORNER=fast]
 LEVEL ?= resampler

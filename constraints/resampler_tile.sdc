@@ -39,8 +39,11 @@ if {![info exists ::env(TIMING_VIEW)]} {
 # Each result pin drives the top's net to the rotator's fine stage: about 30 um of wire across the
 # rotator strip and the inputs of the fine stage's multiplexers. The routed top of commit 9f53be9
 # read 34 fF on these nets with its first repeater far from the pin, and 0.74 ns of slew behind
-# output buffers that had been sized for 3 fF, so the results are sized for 20 fF. The scan outputs
-# drive the next register of their chain, beside the tile's west edge.
+# output buffers that had been sized for 3 fF, so the results are sized for 20 fF. The scan outputs,
+# on the tile's east edge like every output, carry each chain on to the top's registers east of the
+# tiles; the top's repair gives each one a buffer in the rotator strip or the bank block, up to some
+# 30 um from the pin, so they keep the 3 fF of one buffer's input and a short wire. They are timed
+# at half the shift period, and the top times them again on their routed wires.
 set_load 3 [all_outputs]
 set_load 20 [get_ports {result[*] result_valid[*]}]
 

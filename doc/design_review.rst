@@ -66,7 +66,9 @@ run is in the README and in ``runs/``.
      - serious
      - A two-flop synchronizer on ahb_hresetn loses the first AHB write after
        reset.
-     - The fabric domain uses ahb_hresetn directly.
+     - The AHB data phase uses ahb_hresetn directly; the registers that a
+       transfer to the core depends on follow its register, fabric_running,
+       one edge later (see DR18).
      - test=fabric_reset, test=both_resets (access in the first cycle after
        the reset)
    * - DR8
@@ -136,16 +138,24 @@ run is in the README and in ``runs/``.
      - serious
      - A fabric reset clears STEP while the core captures it, so the step
        multiples take a torn value. A core reset clears the overflow count
-       while the fabric captures it.
+       while the fabric captures it. ahb_hresetn may fall at any time, so a
+       fall near an ahb_hclk edge reaches each flop that samples it on its
+       own side of that edge.
      - Both handshakes send from holding registers that no reset clears,
        reloaded only while the handshake is idle and after the receiving
-       half has been reset.
+       half has been reset. No flop of either handshake, and no register
+       that a transfer carries or that decides one, samples ahb_hresetn:
+       they follow its register, fabric_running, which alone of them samples
+       the pin, so a fall of the pin reaches all of them at the same edge.
      - Every run checks, at each capture of either handshake, that the held
-       data is the same as at the receiver's previous edge
-       (``tb/handshake_hold_check.sv``). test=fabric_reset puts the fabric
-       reset in each cycle of a register transfer; test=core_reset puts the
-       core reset at each core_clk edge of a status transfer. A sender whose
-       reset clears its held data fails test=core_reset on that check.
+       data stood still for a period before it (the held_data_settled
+       assertion in ``rtl/handshake_receiver.sv``). test=fabric_reset puts the
+       fabric reset in each cycle of a register transfer; test=core_reset
+       puts the core reset at each core_clk edge of a status transfer. A
+       sender whose reset clears its held data fails test=core_reset on that
+       check. Simulation resolves a late pin edge the same way in every flop,
+       so ``make reset-pin-check`` traces the pin through the top's final
+       netlist and fails on any other register that samples it.
    * - DR19
      - serious
      - Clearing and setting CONTROL.enable had two readings (mask the input,

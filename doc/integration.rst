@@ -187,22 +187,25 @@ Resets
    * - core_rst_n
      - asynchronous, both edges; it enters a two-flop synchronizer on
        core_clk
-     - 16 core_clk cycles and 4 ahb_hclk cycles
+     - 16 core_clk cycles, and 4 ahb_hclk cycles plus 5 core_clk cycles
+       (13.7 ns, or 18.5 core cycles, at the nominal periods)
    * - ahb_hresetn
-     - synchronous to ahb_hclk, as AHB requires
+     - asserted at any time, released synchronously to ahb_hclk
      - 4 ahb_hclk cycles and 8 core_clk cycles
 
 Both clocks must run while either reset is asserted, because each reset
 reaches the other domain through a two-flop synchronizer and its length is
-counted in cycles of both clocks. The specification sets no order between
-them: either may be asserted alone, in mid-traffic, or both together. The
-testbench asserts each at its minimum length, alone and together, and
-releases core_rst_n at a random phase; its run with both resets asserts
-ahb_hresetn first and releases it first. What each reset clears, and when
-the ports ignore transfers, is in the interface document, sections Resets
-and Ports and reset. After
-core_rst_n rises, the core loads its registers within 24 core_clk cycles and
-ignores adc_valid until then (STATUS.ready).
+counted in cycles of both clocks. The specification sets no order
+between them: either may be asserted alone, in mid-traffic, or both
+together. The testbench asserts each at its minimum length, alone and
+together, and releases core_rst_n at a random phase; its run with both
+resets asserts ahb_hresetn first and releases it first. core_rst_n's length
+covers the register request that its copy in the fabric domain clears, which
+the core must see fall before it leaves reset. What each reset clears, and
+when the ports ignore transfers, is in the interface document, sections
+Resets and Ports and reset. After core_rst_n rises, the core loads its
+registers within 24 core_clk cycles and ignores adc_valid until then
+(STATUS.ready).
 
 In functional mode core_rst_n is timed to its synchronizer within one core
 period (740.7 ps) and has no hold check. In scan shift it is a plain input

@@ -522,10 +522,18 @@ test_mode = 0) and shift (scan_en = 1, test_mode = 1).
 core_rst_n is asynchronous at its pin in both directions. It enters a
 two-flop synchronizer on core_clk, and every core register, clock-gate enable
 and output gate uses the synchronizer's output, so that no core output changes
-except at a core_clk edge. ahb_hresetn is synchronous to ahb_hclk, as AHB
-requires, and the fabric domain uses it directly. Each reset also reaches the
-other domain through a two-flop synchronizer, and each half of each
-handshake is held in reset while either reset is asserted.
+except at a core_clk edge. ahb_hresetn may be asserted at any time and is
+released synchronously to ahb_hclk, as AHB-Lite allows. Only the AHB data
+phase and one register of the pin, fabric_running, sample the pin: the data
+phase so that the first transfer after the release is taken, and
+fabric_running for everything that a transfer to the core depends on. Both
+handshakes' fabric halves, the CONTROL and STEP registers, the send request
+and the core's copy of the reset follow fabric_running, one ahb_hclk edge
+after the pin, so that a fall of the pin near an edge reaches all of them at
+the same edge and no word crosses torn (``make reset-pin-check`` holds the
+netlist to this). Each reset also reaches the other domain through a two-flop
+synchronizer, and each half of each handshake is held in reset while either
+reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +542,17 @@ handshake is held in reset while either reset is asserted.
      - Minimum length
      - Reason
    * - core_rst_n
-     - 16 core_clk cycles and 4 ahb_hclk cycles
+     - 16 core_clk cycles, and 4 ahb_hclk cycles plus 5 core_clk cycles
+       (13.7 ns, or 18.5 core cycles, at the nominal periods)
      - synchronizer (2 to 3 cycles), one reset edge for every gated register,
-       and the core reset's copy in the fabric domain (2 to 3 ahb_hclk cycles)
+       the core reset's copy in the fabric domain (2 to 3 ahb_hclk cycles),
+       and the register request that the copy clears, seen by the core
+       before it leaves reset (one ahb_hclk cycle, then 2 to 3 core_clk
+       cycles)
    * - ahb_hresetn
      - 4 ahb_hclk cycles and 8 core_clk cycles
-     - the fabric reset's copy in the core domain (2 to 3 core cycles) clears
+     - the fabric reset's register and its copy in the core domain (one
+       ahb_hclk edge, then 2 to 3 core cycles) clears
        the core half of both handshakes, and the cleared acknowledge returns
        (2 to 3 ahb_hclk cycles)
 

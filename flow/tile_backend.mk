@@ -51,6 +51,13 @@ $(TILE_BE_DIR)/route.odb: $(TILE_BE_DIR)/stamps/route
 
 $(TILE_BE_DIR)/final.def $(TILE_BE_DIR)/final.v $(TILE_BE_DIR)/final.spef: $(TILE_BE_DIR)/route.odb ;
 
+# Timing of the final database at the slow corner, after the hold round, for the route check
+$(TILE_BE_DIR)/stamps/final_timing: $(TILE_BE_DIR)/route.odb $(TILE_BE_DIR)/final.spef flow/final_timing.tcl $(TILE_STAGE_INPUTS) FORCE
+	$(call stamp,final_timing)
+
+$(TILE_BE_DIR)/logs/final_timing.log: $(TILE_BE_DIR)/stamps/final_timing
+	$(call layout_stage,$(TILE_BE_DIR),resampler_tile,flow/final_timing.tcl,final_timing,$(TILE_BE_DIR)/route.odb,$(TILE_BE_ENV))
+
 # Layout with the cells' own layouts
 GDS_PYTHON ?= python3
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)

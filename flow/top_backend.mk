@@ -53,10 +53,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/cts.tcl,cts,$(TOP_DIR)/hold.odb,$(TOP_ENV) CTS_STEP=setup)
 
 # Global routing, judged before the detailed routing starts
-# ROUTE_OVERFLOW=1 lets a first pass go on with overflow, to see the detailed router's faults, and
-# gives its detailed routing ROUTE_TIME_LIMIT seconds. It stays on while the top's global route
-# ends with overflow (see signoff/pending); 0 makes global routing fail on overflow.
-ROUTE_OVERFLOW ?= 1
+# Global routing fails on overflow. ROUTE_OVERFLOW=1 lets a first pass of an experiment go on with
+# overflow, to see the detailed router's faults, and gives its detailed routing ROUTE_TIME_LIMIT
+# seconds.
+ROUTE_OVERFLOW ?= 0
 ROUTE_TIME_LIMIT ?= 900
 
 $(TOP_DIR)/stamps/global_route: $(TOP_DIR)/cts.odb flow/resampler/global_route.tcl $(TOP_STAGE_INPUTS) FORCE

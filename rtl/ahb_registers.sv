@@ -5,6 +5,7 @@ import resampler_pkg::*;
 module ahb_registers (
   input  logic                 ahb_hclk,
   input  logic                 ahb_hresetn,
+  input  logic                 fabric_running,
   input  logic                 ahb_hsel,
   input  logic [11:0]          ahb_haddr,
   input  logic [1:0]           ahb_htrans,
@@ -37,6 +38,7 @@ module ahb_registers (
   localparam logic [2:0] WORD_SIZE = 3'd2;
 
   logic                   fabric_reset;
+  logic                   register_reset;
   logic                   handshake_reset;
   logic                   take;
   logic                   take_write;
@@ -53,8 +55,15 @@ module ahb_registers (
   logic                   overflow_shown;
   logic [15:0]            count_shown;
 
+  // Two resets from one pin
+  // The data phase follows the pin, so that the first transfer after its
+  // synchronous release is taken. Every register that a transfer to the core
+  // carries, or that decides one, follows the register of the pin, as the
+  // handshakes do, so that a fall of the pin near an edge cannot leave some
+  // of them reset and others not when a word is launched.
   assign fabric_reset = !ahb_hresetn;
-  assign handshake_reset = fabric_reset || core_in_reset;
+  assign register_reset = !fabric_running;
+  assign handshake_reset = register_reset || core_in_reset;
 
   // Decode the address phase
   assign take = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -92,7 +101,7 @@ module ahb_registers (
 
   // Write the core registers
   always_ff @(posedge ahb_hclk) begin
-    if (fabric_reset) begin
+    if (register_reset) begin
       control_enable <= 1'b1;
       step <= '0;
     end else begin
@@ -107,7 +116,7 @@ module ahb_registers (
 
   // Keep a clear until a transfer carries it
   always_ff @(posedge ahb_hclk) begin
-    if (fabric_reset) begin
+    if (register_reset) begin
       clear_request <= 1'b0;
     end else if (commit_control && ahb_hwdata[1]) begin
       clear_request <= 1'b1;

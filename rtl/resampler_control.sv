@@ -66,9 +66,16 @@ module resampler_control (
     .q    (core_reset)
   );
 
-  // Register the fabric reset before its crossing
-  // The pin carries the AHB input budget, so the synchronizer samples a
-  // register of it rather than the pin.
+  // Register the fabric reset
+  // ahb_hresetn may fall at any time and rises synchronously to ahb_hclk.
+  // This register is the only flop of the crossings that samples the pin:
+  // both handshakes' fabric halves, the registers that they carry and the
+  // core's copy of the reset all follow it, so that a fall of the pin near
+  // an edge reaches all of them at the same edge, and a word in transfer goes
+  // out whole or not at all. The register has the rest of an ahb_hclk period
+  // to settle before the flops that it resets sample it, and the core's
+  // synchronizer samples it rather than the pin, which carries the AHB input
+  // budget.
   always_ff @(posedge ahb_hclk) begin
     fabric_running <= ahb_hresetn;
   end
@@ -94,12 +101,13 @@ module resampler_control (
 
   // Hold both handshakes in reset while either domain is
   assign core_handshake_reset = core_reset || !fabric_running_core;
-  assign fabric_handshake_reset = !ahb_hresetn || core_reset_fabric;
+  assign fabric_handshake_reset = !fabric_running || core_reset_fabric;
 
   // Register slave
   ahb_registers u_ahb_registers (
     .ahb_hclk        (ahb_hclk),
     .ahb_hresetn     (ahb_hresetn),
+    .fabric_running  (fabric_running),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

@@ -43,7 +43,8 @@ def main():
     if args.timing_log:
         sources["setup_slack_ps"] = sources["hold_slack_ps"] = args.timing_log
     if hold_log is not None:
-        figures["fast_hold_slack_ps"] = last_number(r"^worst slack min (-?[\d.]+)", hold_log)
+        # The round reports the fast corner's hold before it repairs, and again after routing anew
+        figures["fast_hold_slack_ps"] = last_number(r"^(?:worst slack min|hold eco: worst hold slack) (-?[\d.]+)", hold_log)
         sources["fast_hold_slack_ps"] = args.hold_log
     failed = 0
     for name, value in figures.items():

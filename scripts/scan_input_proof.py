@@ -14,39 +14,18 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+from gate_netlist import NetlistError, read_module
+
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
-OUTPUTS = {"Y", "QN", "Q", "GCLK"}
 
 
 def read_netlist(path, module):
-    text = open(path).read()
-    start = re.search(r"^module\s+%s\b" % re.escape(module), text, re.M)
-    if not start:
-        sys.exit(f"scan input proof: FAIL (no module {module} in {path})")
-    end = text.index("endmodule", start.end())
-    body = text[start.end():end]
-    loads = {}
-    drivers = {}
-    cells = {}
-    for match in INSTANCE.finditer(body):
-        master, name, pins = match.groups()
-        if master in ("input", "output", "wire", "inout", "assign"):
-            continue
-        connections = dict(PIN.findall(pins))
-        if not connections:
-            continue
-        cells[name] = (master, connections)
-        for pin, net in connections.items():
-            if pin in OUTPUTS:
-                drivers[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append((name, pin))
-    if not cells:
-        sys.exit(f"scan input proof: FAIL (no cells read from {path})")
+    try:
+        cells, loads, drivers, _, _ = read_module(path, module)
+    except NetlistError as error:
+        sys.exit(f"scan input proof: FAIL ({error})")
     return cells, loads, drivers
 
 
