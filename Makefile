@@ -188,7 +188,7 @@ TOP_ENV = NETLIST=$(CURDIR)/$(TOP_DIR)/synth/resampler.v SDC_FILE=$(CURDIR)/cons
 TOP_PLAN_ENV = $(subst $(CURDIR)/$(TILE_DIR)/resampler_tile_slow.lib,$(CURDIR)/$(TILE_PLAN_LIB),$(TOP_ENV))
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/resampler.v $(TILE_DIR)/resampler_tile.lef constraints/resampler.sdc flow/load.tcl flow/floorplan_area.tcl flow/resampler/floorplan.tcl $(TOP_PLAN_STAGE_INPUTS) FORCE
-	$(call stamp,$(TOP_UTILIZATION))
+	$(call stamp,$(TOP_UTILIZATION) $(TILE_STRAP_OFFSET))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call layout_stage,$(TOP_DIR),resampler,flow/resampler/floorplan.tcl,floorplan,,$(TOP_PLAN_ENV))

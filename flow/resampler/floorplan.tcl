@@ -127,6 +127,17 @@ set west_width [expr {$band_width * $west_area / $named_area}]
 set rotator_width [expr {$band_width * $rotator_area / $named_area}]
 set tile_x [expr {$margin + round($west_width / 0.054) * 0.054}]
 set bank_x [expr {$tile_x + $tile_width + round(($rotator_width + $halo) / 0.054) * 0.054}]
+# Keep the tiles' M7 straps in phase with the core's M5 straps, and the banks where the split put them
+# The grid sets the core's M5 strap centres 0.947 um past a multiple of 1.35 um from the die's edge,
+# and the M7 strap centres over each tile TILE_STRAP_OFFSET past the tile's west edge and then every
+# 1.35 um. The two stand 0.675 um apart, with room for the tracks between them at the tiles' east
+# pins, only when the tile's straps stand 0.272 um past a multiple of 1.35 um. The split by area
+# alone moved the tiles 0.108 um east of that phase after a change of the control block's logic, the
+# via stacks of the core's M5 strap beside the tiles' east edge came within 0.27 um of the tiles'
+# last M7 strap, and the top's detailed routing stalled at 204 violations there, along every tile.
+set strap_phase [expr {$tile_x + $::env(TILE_STRAP_OFFSET) - 0.272}]
+set tile_x [expr {$tile_x - $strap_phase + round($strap_phase / 1.35) * 1.35}]
+set tile_x [expr {round($tile_x * $units) / $units}]
 puts [format "top west band %.1f um, rotator %.1f um, bank block %.1f um, read side %.1f um" \
     [expr {$tile_x - $margin}] [expr {$bank_x - $halo - $tile_x - $tile_width}] $bank_block \
     [expr {$die_width - $margin - $bank_x + $halo - $bank_block}]]
