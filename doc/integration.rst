@@ -195,7 +195,9 @@ Resets
 
 Both clocks must run while either reset is asserted, because each reset
 reaches the other domain through a two-flop synchronizer and its length is
-counted in cycles of both clocks. The specification sets no order
+counted in cycles of both clocks. Either clock may stop outside reset. While
+core_clk is stopped, a word write to CONTROL or STEP that meets a transfer
+in flight waits until core_clk runs again. The specification sets no order
 between them: either may be asserted alone, in mid-traffic, or both
 together. The testbench asserts each at its minimum length, alone and
 together, and releases core_rst_n at a random phase; its run with both

@@ -71,7 +71,8 @@ Ports of ``resampler``
      - in
      - 1
      - ahb_hclk
-     - fabric reset, active low, released synchronously
+     - fabric reset, active low, asserted at any time and released
+       synchronously
    * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite,
        ahb_hsize[2:0], ahb_hburst[2:0], ahb_hprot[3:0], ahb_hwdata[31:0],
        ahb_hready
@@ -104,8 +105,9 @@ completed (STATUS.ready) and CONTROL.enable is set. Other words are ignored,
 and do not count anywhere.
 
 A word on eq_data is taken at a rising edge of core_clk with eq_valid and
-eq_ready both high. While eq_ready is low, eq_valid and eq_data hold. eq_ready
-may fall and rise in any cycle, and no word is lost or repeated.
+eq_ready both high. Once eq_valid is high, eq_valid and eq_data hold until
+the word is taken. eq_ready may fall and rise in any cycle, and no word is
+lost or repeated.
 
 The output words carry the results in order, S to a word. The stream does not
 depend on gaps in adc_valid or on eq_ready, except for dropped input words.
@@ -114,8 +116,9 @@ Registers
 ---------
 
 The registers are 32 bits wide and are reached by AHB-Lite word transfers
-(HSIZE = 2). Writes of other sizes are ignored. Addresses that are not listed
-read as 0 and ignore writes. HRESP is always OKAY.
+(HSIZE = 2). Writes of other sizes are ignored. Reads of any size return the
+whole register. Bits that no field names read as 0. Addresses that are not
+listed read as 0 and ignore writes. HRESP is always OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +150,8 @@ read as 0 and ignore writes. HRESP is always OKAY.
      - RO
      - 0x00000000
      - bit 0 ready (the core has loaded the registers since its last reset);
-       bit 1 busy (a register transfer to the core is in flight); bit 2
-       overflow (sticky)
+       bit 1 busy (a register transfer to the core is in flight, the load
+       after a reset included); bit 2 overflow (sticky)
    * - 0x010
      - OVERFLOW_COUNT
      - RO
@@ -163,15 +166,20 @@ while the handshake is idle.
 - A write to a core register completes with HREADYOUT high when no transfer
   is in flight. Otherwise HREADYOUT is low until the previous transfer has
   been acknowledged. The write then completes, and a new transfer starts.
+  HREADYOUT is low only in the data phase of a word write to CONTROL or STEP
+  that waits. Every other transfer completes at once.
 - Reads never wait. A read returns the register as written, so a read right
   after a write returns the new value, even before the core has loaded it.
+- When a read finds ready set and busy clear, the core holds every value
+  written before that read from the next core_clk edge on.
 - A write while the core is in reset completes at once and takes effect when
   the core leaves reset.
 - The core loads every core register after it leaves reset, and after a
   fabric reset alone it loads the reset values. Until the first load after a
   core reset, the core ignores adc_valid and holds eq_valid low. The first
   load completes at most 24 core_clk cycles after core_rst_n rises, at the
-  nominal clock periods.
+  nominal clock periods. When both resets are asserted, the bound counts from
+  the later rise.
 - The core takes a new STEP or CONTROL value between two accepted words, at
   most 24 core_clk cycles after the write completes at the nominal clock
   periods. Each word's step is computed wholly from the old value or wholly
@@ -185,9 +193,15 @@ while the handshake is idle.
 
 The overflow flag and count return to the fabric domain through a second
 handshake of the same kind. STATUS and OVERFLOW_COUNT show the last values
-received. A dropped word that finds the status handshake idle shows in both at
-most five ahb_hclk edges after its eq_overflow pulse, at the nominal clock
-periods.
+received. A dropped word that finds the status handshake idle shows in both
+from the fifth ahb_hclk edge after the core_clk edge that raises
+eq_overflow: a read whose address phase ends at that edge or later returns
+it. One that finds the handshake busy shows at most 8 core_clk cycles plus
+12 ahb_hclk cycles after that edge.
+
+At other clock periods, each bound of 24 core_clk cycles is 10 core_clk
+cycles plus 4 ahb_hclk cycles, and the status bound for an idle handshake is
+one core_clk cycle plus 4 ahb_hclk cycles.
 
 Enable
 ------
@@ -216,8 +230,9 @@ Resets
        waiting words, the FIFO contents and pointers, the phase and the
        overflow flag and count are lost. eq_valid and eq_overflow are low from
        the next edge on (three or four edges after core_rst_n falls). The
-       fabric side shows STATUS.ready = 0, busy = 0 and an overflow count of
-       0 once its copy of the reset arrives. Register values are kept.
+       fabric side shows STATUS.ready = 0, busy = 0, overflow = 0 and an
+       overflow count of 0 once its copy of the reset arrives. Register
+       values are kept.
    * - ahb_hresetn low
      - the registers take their reset values, HREADYOUT is high and transfers
        are ignored. The core keeps running with the values it holds, and
