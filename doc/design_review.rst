@@ -147,9 +147,10 @@ run is in the README and in ``runs/``.
        that a transfer carries or that decides one, samples ahb_hresetn:
        they follow its register, fabric_running, which alone of them samples
        the pin, so a fall of the pin reaches all of them at the same edge.
-     - Every run checks, at each capture of either handshake, that the held
-       data stood still for a period before it (the held_data_settled
-       assertion in ``rtl/handshake_receiver.sv``). test=fabric_reset puts the
+     - Every run checks, at each capture of either handshake after the
+       receiver's first reset, that the held data stood still for a period
+       before it (the held_data_settled assertion in
+       ``rtl/handshake_receiver.sv``). test=fabric_reset puts the
        fabric reset in each cycle of a register transfer; test=core_reset
        puts the core reset at each core_clk edge of a status transfer. A
        sender whose reset clears its held data fails test=core_reset on that

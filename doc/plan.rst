@@ -552,9 +552,9 @@ reset is asserted.
    * - ahb_hresetn
      - 4 ahb_hclk cycles and 8 core_clk cycles
      - the fabric reset's register and its copy in the core domain (one
-       ahb_hclk edge, then 2 to 3 core cycles) clears
-       the core half of both handshakes, and the cleared acknowledge returns
-       (2 to 3 ahb_hclk cycles)
+       ahb_hclk edge, then 2 to 3 core cycles) clear the core half of both
+       handshakes, and the cleared acknowledge returns (2 to 3 ahb_hclk
+       cycles)
 
 Registers that control the datapath (valids, pointers, phase, counters) are
 reset synchronously. Datapath registers have no reset. The synchronized reset

@@ -44,8 +44,20 @@ module handshake_receiver #(
   end
 
   // Check that the held data stood still for a period before its capture
-  // A change nearer the capturing edge would reach a real flop inside its setup window.
-  held_data_settled: assert property (@(posedge clk) capture |-> $stable(held_data))
+  // A change nearer the capturing edge would reach a real flop inside its setup window. The check
+  // starts at the receiver's first reset: before it, both halves hold their power-up state, and the
+  // fabric half, whose reset comes from a register of the reset pin, sees one ahb_hclk edge of it.
+  // The flag is for simulation alone and is no register of the design.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  held_data_settled: assert property (@(posedge clk) disable iff (!reset_seen) capture |-> $stable(held_data))
     else $error("handshake data changed within a period of its capture");
+  // synthesis translate_on
 
 endmodule
