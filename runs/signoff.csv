@@ -5,19 +5,19 @@ resampler,bench_idle_end_ns,930
 resampler,bench_idle_start_ns,600
 resampler,bench_input_words_per_kcycle,1000
 resampler,bench_latency_cycles,17
-resampler,cell_area_um2,13197.5
+resampler,cell_area_um2,13321.1
 resampler,core_area_um2,95187
 resampler,die_area_um2,96606.5
 resampler,excepted_endpoints,214
 resampler,exceptions,9
-resampler,hold_slack_ns,0.007208
+resampler,hold_slack_ns,0.00374
 resampler,max_delays_ns,0.7407
 resampler,period_ns,0.7407
-resampler,power_mw,674.976
-resampler,setup_slack_ns,0.017498
-resampler,synth_cells,61118
+resampler,power_mw,676.708
+resampler,setup_slack_ns,0.020189
+resampler,synth_cells,61395
 resampler,timed_endpoints,78394
-resampler,wire_length_um,958345
+resampler,wire_length_um,966466
 resampler_tile,bench_fifo_rows_before_drop,35
 resampler_tile,bench_first_load_cycles,16
 resampler_tile,bench_idle_end_ns,930
