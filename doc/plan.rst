@@ -424,7 +424,11 @@ of what the tile column, the banks with their keep-outs and the channels
 leave (20,774 um2). This misses the 62% of the requirements: the top's cells
 grow by about 40% through repair, clock trees and hold buffers, and at 62%
 global routing overflowed (see the review table, DR20). The band widths
-divide the area left by the cell area of each band's logic.
+divide the area left by the cell area of each band's logic. The tile column
+then moves to the nearest place in phase with the top's M5 straps: the M7
+straps over the tiles stand 0.675 um from the nearest M5 strap, which keeps
+the M5 straps' via stacks clear of the tracks that leave the tiles' east
+pins. The banks keep the place that the split gives them.
 
 The clock channel's rows are cut back to the bands and the channel is
 blocked, so that it carries only the trunk and the few nets from west to
