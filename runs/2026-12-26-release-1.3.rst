@@ -291,8 +291,16 @@ Figures that got worse, none of them past a limit:
 * Full-load power, 408.54 to 410.43 mW: all of it in the top (109.33 to
   111.23 mW), whose netlist, placement, clock trees, hold cells and routing
   are new. This is 4.94% below release 1.1's 431.78 mW, and 0.24 mW over
-  the 5% that release 1.2 reached; it is not yet broken down by cell class
-  (``make power-classes`` was not run in this session).
+  the 5% that release 1.2 reached. ``make power-classes`` on the closing
+  run's build, against release 1.2 (run R5 of
+  ``runs/2026-12-25-power-recovery.rst``): repair buffers 24.31 mW against
+  22.48 (+1.83: 11.88 functional, 5.84 to and 5.77 from the tiles and
+  banks, 0.81 at ports and scan paths), registers and functional logic
+  61.84 against 61.46 (+0.38), clock buffers 12.10 against 11.90 (+0.20,
+  823 cells against 805), hold buffers other than those from the input
+  ports 2.66 against 3.26 (-0.60), clock gates, port delay cells and the
+  input ports' hold buffers within 0.09. The new placement's timing repair
+  took the power; the tile is unchanged (37.43 mW a copy).
 * Top hold in sign-off (+7.2 to +3.7 ps), flat fast-corner hold (+5.6 to
   +4.0 ps) and flat slow setup (+15.1 to +11.2 ps): a new placement and hold
   round; the top's own setup in sign-off improved (+17.5 to +20.2 ps).

@@ -74,7 +74,7 @@ runs each step is in `tools/README.rst`.
 | Flat timing across both levels | no negative slack, no unconstrained endpoint | slow corner setup +11.2 ps, hold +23.7 ps; fast corner hold +4.0 ps; scan shift passes at both; no unconstrained endpoint | `make flat-timing` |
 | Static IR drop | top share 1.7%, tile 0.8%, both levels 2.5% | sign-off, banks at their Liberty 7.2 mW: top 1.46% VDD and 1.40% VSS, both at banks' pins; tile 0.52%; own check at the workload's activity, banks at 1.5 mW: tile 0.621% VDD and 0.682% VSS, top 0.917% and 0.831%, both levels 1.538% and 1.513%; **at the timer's default activity tile 2.741% and 2.002%, both levels 3.558% and 2.984% (open)**, top 0.817% and 0.982% | top and tile sign-off, `make ir-drop-workload`, `make ir-drop` |
 | Idle and partial-load power | 14% and 82% | idle 1.01%, partial 78.23% on the routed netlists | `make power-ratios`, `runs/2026-12-24-power.rst` |
-| Full-load standard-cell power | release 1.2's goal: at least 5% below release 1.1's 431.78 mW (410.19 mW) | **410.43 mW, 4.94% below (tiles 299.20, top 111.23): 0.24 mW over the goal that release 1.2 met with 408.54 mW (top 109.33); the top's new layout draws 1.90 mW more, cause not yet broken down** | `make power-ratios`, `runs/2026-12-26-release-1.3.rst` |
+| Full-load standard-cell power | release 1.2's goal: at least 5% below release 1.1's 431.78 mW (410.19 mW) | **410.43 mW, 4.94% below (tiles 299.20, top 111.23): 0.24 mW over the goal that release 1.2 met with 408.54 mW (top 109.33); the top's new layout draws 1.90 mW more, 1.83 mW of it in repair buffers** | `make power-ratios`, `runs/2026-12-26-release-1.3.rst` |
 | Gated flops, SLVT share | at least 95%, at most 32% | 98.83% gated, 18.05% SLVT on the routed databases | `make layout-shares` |
 | Equivalence of the final netlists | proof | tile and top proven (the top in two steps round the floorplan's clock-gate copies) | `make equivalence-tile`, `make equivalence-top`, `runs/2026-12-24-top-equivalence.rst` |
 | Scan shift through every chain | pass | tile 2 of 2, top 17 of 17 | `make tile-scan-shift`, `make top-scan-shift` |
@@ -88,8 +88,8 @@ against 62%, after eight attempts at 62%: the one that came nearest, in a
 tile's share of the drop at the workload, and the one that mends both misses
 setup. Release 1.3's full-load power, 410.43 mW, is 0.24 mW over the 5%
 below release 1.1 that release 1.2 met: the top's new layout draws 1.90 mW
-more than release 1.2's, not yet broken down by cell class (`make
-power-classes`). How the drop was brought down is in `runs/2026-12-24-top-drop.rst`
+more than release 1.2's, 1.83 mW of it in the timing repair buffers of its
+new placement (`make power-classes`, `runs/2026-12-26-release-1.3.rst`). How the drop was brought down is in `runs/2026-12-24-top-drop.rst`
 and `runs/2026-12-25-bank-supply.rst`, the cell growth in
 `runs/2026-12-24-cell-growth.rst`, and the integration notes for the engineer
 who places the block are in `doc/integration.rst`.
